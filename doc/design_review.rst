@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the case that failed, how serious it
+was, what changed, and what covers it now. Bench runs are those of
+``tb/mfib_tb.sv`` (named by their ``+test`` value), the Murphi models are
+those of ``make model``, and flow runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Random keys on all four pipes, valid in every cycle. With credits
+       returned over wires (about four cycles in transit) a burst of grants
+       to one shard empties its credits while queue entries are free, and
+       the pipe loses the slot. A cycle model gave 3.992 lookups per cycle.
+     - serious
+     - The shard dequeues exactly one entry in every cycle it is not empty,
+       so the top keeps a copy of each queue's occupancy and frees the credit
+       itself in the dequeue cycle. No credit wire runs back from the shard.
+     - ``workload`` (``FIGURE uniform_lookups_per_cycle``), ``hot_shard``
+       (``FIGURE hot_shard_lookups_per_cycle``), both Murphi models (no
+       queue overflow, result in its slot before release)
+   * - R2
+     - Pipe 0 issues in every cycle with the holding buffer and ``ready`` in
+       the strip and the arbiter in the spine. Clock-to-output, CRC, 350 um
+       out, grant, 350 um back and the buffer's next state come to about
+       885 ps against 873 ps.
+     - serious
+     - The port register and ``ready`` stay in the strip and the crossing
+       gets its own cycle. The holding buffer, hash and arbiter sit in the
+       spine, issue is in c2, and the queue takes the lanes directly, so the
+       uncontended result is on the port 22 cycles after the handshake.
+     - placed timing of ``mfib`` at SS (``runs/``); every bench run checks
+       each result's cycle, uncontended ones at handshake plus 22
+   * - R3
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word. The reset walk leaves old contents, and deleting an entry
+       leaves its valid bit set with wrong check bits.
+     - serious
+     - The project's own model of the macro overwrites, and every
+       simulation of the project and the sign-off configuration use it.
+     - ``sim/fakeram_256x128.v``; every run starts after the reset walk and
+       checks that lookups miss with bit 27 clear; ``config`` deletes and
+       rewrites an entry; gate-level runs start from random states
+   * - R4
+     - Pipe 1 streams beats and ``rst_n`` falls. In the cycle the reset
+       reaches the top, ``ready`` still holds 1, so the pipe counts a beat
+       that the port register drops at the same edge.
+     - serious
+     - The ``ready`` registers take the reset one stage ahead of the rest of
+       the top. The specification gives the edges at which ``ready`` and
+       ``res_valid`` fall, and states that beats accepted before that are
+       dropped without a result.
+     - ``reset_mid`` (counts accepted beats against results, then issues in
+       the first cycle ``ready`` allows)
+   * - R5
+     - With the seed only as the CRC's start value, the hash under any seed
+       is the hash under seed 0 XOR a constant, so nine keys that share an
+       eight-way bucket share one under every seed.
+     - serious
+     - The key is rotated left by the seed's low four bits before the CRC.
+     - ``reseed``; the model's unit test of reseeding
+   * - R6
+     - The plan released the slot that the pipe issues into in the same
+       cycle. Built so, a result reaches the port 22 cycles after issue.
+     - serious as written
+     - In cycle ``u`` the release side reads the slot issued in ``u - 18``.
+     - every bench run checks every result at exactly issue plus 20
+   * - R7
+     - Pipe 0 writes key K while its shard has no credit, and pipe 1 looks
+       K up a cycle later and issues first, so it misses although it reached
+       the ports after the write. Under contention a result came 31 cycles
+       after its handshake. Neither was stated in port terms.
+     - serious
+     - The specification states issue, the 22-cycle uncontended latency, and
+       the ordering seen at the ports: a lookup accepted after the write's
+       acknowledgement sees the write, and before that the order is free.
+       The reference model gives every issue cycle.
+     - ``ordering``
+   * - R8
+     - Two way slices (about 143 um2 each) in a 10 um channel leave 6 um of
+       rows after the 2 um halos, 57% full before buffers.
+     - minor
+     - 12 um channels and a 182 um SRAM row.
+     - shard placement run and the floorplan check in CI
+   * - R9
+     - Four pipes of about 130 wires cross three row channels, so one
+       channel carries about 260.
+     - minor
+     - Pipe 0 crosses between rows 1 and 2, pipes 1 and 2 between rows 2
+       and 3, pipe 3 between rows 3 and 4: 260 wires against about 770
+       tracks.
+     - the top's global-route congestion report (not yet run)
+   * - R10
+     - SRAM read (240 ps derated), syndrome, correction and wire at SS come
+       to 650 to 780 ps.
+     - minor
+     - Stated as the tightest stage, kept in the way slice beside its SRAM,
+       and watched first in the shard's placed timing.
+     - shard placement run at SS
+   * - R11
+     - A balanced top tree reaches about 425 ps of insertion, against the
+       405 ps output budget.
+     - none
+     - Port budgets count from the mean clock arrival at the port
+       registers, so insertion is not charged to them. The port registers
+       sit on one branch within 30 ps of their mean.
+     - sign-off's clocks and port checks at the top (not yet run)
+   * - S1
+     - Way 0 holds route A and way 3 route B, keys two bits apart. Two upsets
+       turn A's stored key into B's, so a lookup of B matched way 0 on
+       uncorrected data and returned A's route as a hit. Two upsets in B's
+       own group index gave hit and uncorrectable with a wrong index.
+     - serious
+     - A way with a double error never matches. A hit always carries
+       corrected data, and a route damaged beyond correction reads as a miss
+       with the uncorrectable bit set.
+     - ``errors`` (both cases, by injected flips)
+   * - S2
+     - The top's IR-drop run had no stated load for the shards, which draw
+       most of the current (192 mW of SRAM alone), so the top could pass its
+       2.0% with little more than its own cells as load.
+     - serious
+     - Each shard instance counts in the top's IR-drop run with the power of
+       its own sign-off run (its SRAMs at 3 mW each plus its logic and clock
+       power on the workload). The top's run must show all eight.
+     - the top's ``power`` and ``ir`` checks (not yet run)

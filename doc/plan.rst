@@ -1,0 +1,259 @@
+Ostrich-MFIB plan
+=================
+
+``mfib`` is the multicast (S,G) route table of the router. The chip places two
+copies, each serving four packet pipes of 1.6 Tb/s. Each pipe sends one lookup
+per cycle, and line rate down to 160-byte packets (180 bytes on the wire) is
+1.11 Gpps, which sets the clock at 900 ps. The block is built on ASAP7 as
+eight identical shard partitions (``mfib_shard``) under a top (``mfib``), and
+is signed off at both levels at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, and for hold also at the fast corner.
+
+The ports, formats, timing at the ports and reset are specified in the
+Interface document. This document gives the structure behind them, the sizes
+and margins derived for it, and the floorplan, clocking and power plan.
+
+Structure
+---------
+
+A lookup carries a 76-bit key (VRF, source, group) and its ingress interface.
+The top hashes the key with a seeded CRC to one of eight shards and one of
+256 buckets. A bucket has ``WAYS`` ways, one per 256x128 single-port SRAM,
+and the shard reads all ways of the bucket in one cycle, corrects each word
+(SEC-DED), compares the keys and returns a 28-bit result. The table therefore
+holds ``8 * 256 * WAYS`` entries, 16,384 at ``WAYS = 8``.
+
+============================ ======================================================
+Unit                         Content
+============================ ======================================================
+``mfib_port`` (4)            port register and ``ready`` (strip), four-entry
+                             holding buffer (spine)
+``mfib_config``              configuration decode, staging and seed registers
+``mfib_hash`` (4)            key rotation and seeded CRC-16
+``mfib_request_xbar``        credit copies, round-robin grant, issue lanes
+``mfib_result_xbar``         result register per shard
+``mfib_rob`` (4)             20-slot reorder buffer, release and output register
+``mfib_reset``               reset synchronizer and distribution
+``mfib_shard`` (8)           queue, access, ``WAYS`` way slices, select
+============================ ======================================================
+
+Inside the shard, ``mfib_shard_queue`` holds eight entries and takes up to
+four a cycle, ``mfib_shard_access`` dequeues one entry a cycle and drives the
+SRAMs (and walks them at reset), each ``mfib_way`` corrects its SRAM's word
+beside the macro and compares the key, and ``mfib_select`` picks the lowest
+matching way into the result register. Only a match bit, 27 bits of payload
+and an error flag per way travel from the way slices to the select logic.
+
+Pipeline
+--------
+
+Cycles count from the handshake at the port (c0). The issue cycle is c2 when
+the shard has a credit.
+
+====== ================================================== ==============
+Cycle  Stage                                              Place
+====== ================================================== ==============
+c0     port register                                      west strip
+c1     crossing through a row channel into the buffer     channel, spine
+c2     rotation, CRC, credit check and grant (issue)      spine
+c3     lanes broadcast, written into the shard queue      spine, shard
+c4     dequeue, SRAM address and control                  shard
+c5     SRAM read, syndrome and correction per way          way slice
+c6     key compare, priority select, result register      shard
+c7     result register                                    spine
+c8     reorder-buffer write                               spine
+c9     release register (at the earliest)                 spine
+c10    output register (at the earliest)                  west strip
+====== ================================================== ==============
+
+The uncontended path is 11 cycles from handshake to port, within the 12
+allowed. The reorder buffer holds every result until exactly 20 cycles after
+issue, so the result of an uncontended lookup is on its port in c22.
+
+Derived sizes
+-------------
+
+Credits and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit is taken at grant (cycle ``t``), the lane reaches the queue at the
+end of ``t + 1``, and the earliest dequeue is ``t + 2``. Because the queue
+dequeues exactly one entry in every cycle it is not empty, the top knows each
+dequeue a cycle ahead and frees the credit in the dequeue cycle itself:
+``F(t) = 8 - G(t - 1) - O(t) + D(t)``. With ``F`` so defined,
+``O(t + 2) <= 8 - D(t + 1)``, so the queue never overflows. A credit is busy
+for at least two cycles, and eight credits against a two-cycle loop keep a
+hot shard dequeuing in every cycle: four pipes on one shard settle at one
+grant a cycle, as the requirements ask. With credits returned over wires (about
+four cycles in transit) the review's cycle model fell to 3.992 lookups per
+cycle under uniform load. Because the credit count also holds back the grant of the
+cycle before, ``O(t + 1) + G(t) <= 8`` always, so with at least one entry
+leaving a queue never holds more than seven. A request therefore waits at
+most six cycles in the queue, and the specification states the looser bound
+of seven. The Murphi models of ``make model`` check this credit rule, the
+round-robin pointers and the release deadline at a reduced size (two pipes,
+two shards, two credits), where a deliberately wrong credit formula or a
+release one cycle early is caught with a counterexample.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+A result reaches the reorder buffer six cycles after issue, plus its queue
+wait of up to seven, so it is written by issue plus 13 (plus 12 with the tighter bound above). The release side reads
+the slot at issue plus 18, which leaves five cycles of margin, then the
+release and output registers put it on the port at issue plus 20. A slot is
+reused by the issue 20 cycles later, whose result cannot arrive before issue
+plus 26. Twenty slots per pipe, indexed by the issue cycle modulo 20, cover
+the whole window with one slot per cycle, so up to eight results (one per
+shard) can be written into distinct slots of one buffer in one cycle.
+
+Holding buffer and ready
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ready`` is a register in the strip, and the beat it lets in crosses to the
+buffer a cycle after the handshake. With ``ready(t + 1)`` set only when
+``h(t) + r(t) + a(t) <= 3``, the occupancy two cycles on is at most four, so
+four entries suffice. A streaming pipe on an uncontended shard holds one
+entry (the one being issued), one beat in the port register and one being
+accepted, a sum of three, so ``ready`` stays high.
+
+Throughput
+~~~~~~~~~~
+
+Under uniform hashing each shard receives half a request per cycle and serves
+one, so its queue is nearly always short and grants are lost only when more
+than ``F`` pipes meet on one shard. The locked goal is 3.99 lookups per cycle
+under uniform load and 0.99 with every pipe on one shard. Both are measured by
+the bench on the RTL (``workload`` and ``hot_shard``).
+
+SRAM and entry
+~~~~~~~~~~~~~~
+
+An entry is 103 data bits (key 76, interface 11, group 14, valid, RPF check)
+and 8 check bits of an extended Hamming code, 111 of the SRAM's 128 columns.
+The macro ``fakeram_256x128`` is 16.72 x 84.0 um with all pins on its left
+edge on M4. It has only a typical Liberty view, so its timing carries a 10%
+derate and every figure that rests on it is an estimate.
+
+The kit's simulation model of the macro ORs a write into the old word. The
+project's own model (``sim/fakeram_256x128.v``) overwrites, and every
+simulation uses it.
+
+Floorplan
+---------
+
+Shard
+~~~~~
+
+The eight SRAMs (8 x 1,404 um2) stand in one row along the south edge, in
+mirrored pairs whose pin edges face a 12 um channel. Each channel holds the two
+way slices of its pair, about 290 um2 of cells in 8 um of rows once the 2 um
+halos are taken off. The row is 4 x (2 x 16.72 + 12) = 182 um long. The queue,
+access and select logic fill an L-shaped band above the row and beside its
+east end. Every signal pin is on the east edge, which faces the spine.
+
+With about 3,000 um2 of cells at 52% starting utilization, the core comes to
+(11,236 + 3,000) / 0.52 = 27,400 um2, or about 205 x 134 um.
+
+Top
+~~~
+
+The shards stand in two columns of four. The west column is placed R0 and the
+east column MY, so every shard's pin edge faces a central spine about 30 um
+wide that holds the crossbars, credit copies and reorder buffers. The lanes
+run north and south in the spine on vertical layers, and no wide bus crosses
+a shard.
+
+Every wide bus lands on a west strip about 20 um wide, in the pipeline
+block's pin order: pipes 0 to 3 from south to north, each request bus beside
+its result bus, bits ascending northward. ``clk`` and ``rst_n`` sit at
+mid-height of the west edge and the scan pins on the south edge. The pipes'
+buses reach the spine through the row channels of the west column, each 12 um
+wide: pipe 0 between rows 1 and 2, pipes 1 and 2 between rows 2 and 3, pipe 3
+between rows 3 and 4. A pipe has 120 signals (88 + 2 request, 28 + 1 result,
+plus ``ready``), so the middle channel carries about 240, against about 770
+horizontal tracks on M2, M4 and M6 in 12 um.
+
+The outline is 20 + 205 + 30 + 205 = 460 um wide and 4 x 134 + 3 x 12 = 572 um
+tall, a ratio of 1.24 with the long side west, about 263,000 um2.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Shards route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power.
+
+Timing budget
+-------------
+
+At SS with 900 ps, 27 ps of setup uncertainty and 5% OCV, each stage has
+about 830 ps of logic and wire.
+
+================================================== ===============
+Path                                               Estimate
+================================================== ===============
+port pin (360 ps outside) to port register          under 450 ps
+port register, channel crossing, holding buffer     about 350 ps
+buffer head, rotation, CRC, credit and grant        about 600 ps
+issue register to shard queue entry                 about 400 ps
+SRAM read (250 ps derated), correction, register    650 to 780 ps
+corrected register, compare, select, result reg     about 450 ps
+release register to output register (405 ps out)    under 450 ps
+================================================== ===============
+
+The SRAM read and correction is the tightest stage, so the way slice sits in
+the channel beside its macro. Port budgets count from the mean clock arrival
+at the port registers, so the top's insertion delay is not charged to them.
+The port registers of the strip sit on one branch of the tree within 30 ps
+of their mean. At the shard boundary the first allocation is 300 ps outside
+on each side. SRAM inputs need about 60 ps of hold at the fast corner.
+
+Clocking
+--------
+
+There is one clock, ``clk``, in both modes: 900 ps in ``func`` and 10 ns in
+``shift``. The top's tree starts at the ``clk`` pin at mid-height of the west
+edge. Each shard builds its own tree, with its SRAM clock pins on the
+register tree rather than a separate macro tree, and the top balances the
+shard clock pins using the insertion delay that the shard's views give.
+Clock gates (``mfib_clock_gate``) sit in front of the wide register banks,
+with their test enable on ``scan_en``.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flip-flops (``mfib_sync``) and pipelined. The
+``ready`` registers take the reset one stage ahead of the rest of the top,
+the shards one stage after it, and each shard registers it once more. All
+resets are synchronous, because ASAP7's scan flip-flops have no asynchronous
+reset. Control and valid registers are reset; data registers behind a valid
+bit are not, which saves an AND gate on each of some thousands of flops.
+
+Power
+-----
+
+Each SRAM counts at 3 mW, 192 mW for the 64. The static IR-drop target of
+2.5% is shared between the levels, whose drops add: 0.5% within the shard,
+from its M6 supply pins, and 2.0% for the top's grid from M9 down to the
+shard pins. The shard grid ends on M6 straps, which are its supply pins, and
+the top joins them from M7 and carries its mesh on M8 and M9. In the top's
+IR-drop run each shard instance counts with the power of its own sign-off
+run (its SRAMs and its logic and clock power on the workload), so the mesh is
+checked at the real current.
+
+Test
+----
+
+Every flip-flop is a scan flop. The top has eight chains (``scan_in[7:0]``
+to ``scan_out[7:0]``), and each threads one shard's chain. Chains are stitched
+by location after global placement, and none ends on a synchronizer's first
+stage. Shift runs at 100 MHz with ``scan_en`` high.
+
+Late kit update
+---------------
+
+The kit update bans the smallest inverter, buffer, NAND2 and NOR2 drives and
+every four-input AOI and OAI cell, and raises wire capacitance by 10% on M1 to
+M3 and 6% on M4 to M7. A script builds an updated copy of the installed
+platform, and the ECO is a script on the frozen partition and top databases
+that keeps macro placement, pins and outlines.
