@@ -1,0 +1,16 @@
+# Picture of a placed database, taken by an offscreen GUI
+
+read_db $::env(IMAGE_ODB)
+
+gui::show {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution 0.1 $::env(IMAGE_FILE)
+} false

@@ -1,0 +1,67 @@
+# Physical-design rules, included from the project's Makefile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD ?= $(abspath $(FLOW_DIR)/../build/flow)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is barred because it has no scan twin, which leaves synthesis with
+# DFFHQN flops that the scan swap turns into SDFH.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_SHARD = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/mfib_shard/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/mfib_shard \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: shard-synth shard-floorplan shard-place shard-cts shard-image shard-clean
+
+shard-synth:
+	$(ORFS_SHARD) synth
+
+shard-floorplan:
+	$(ORFS_SHARD) floorplan
+
+shard-place:
+	$(ORFS_SHARD) place
+
+shard-cts:
+	$(ORFS_SHARD) cts
+
+shard-route:
+	$(ORFS_SHARD) route
+
+shard-final:
+	$(ORFS_SHARD) finish
+
+# A single stage can be rerun from its saved input, for example
+# make shard-do-3_3_place_gp
+shard-do-%:
+	$(ORFS_SHARD) do-$*
+
+# Picture of the placed shard
+OPENROAD_EXE ?= $(abspath $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad)
+
+shard-image:
+	IMAGE_ODB=$(FLOW_BUILD)/mfib_shard/results/asap7/mfib_shard/$(or $(FLOW_VARIANT),base)/3_place.odb \
+	IMAGE_FILE=$(FLOW_BUILD)/mfib_shard_placed.png \
+	QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_DIR)/common/layout_image.tcl
+
+shard-clean:
+	rm -rf $(FLOW_BUILD)/mfib_shard
+
+# Through global placement only, as CI runs it
+SHARD_RESULTS_DIR = $(FLOW_BUILD)/mfib_shard/results/asap7/mfib_shard/base
+
+.PHONY: shard-global-place shard-global-place-odb shard-place-odb
+shard-global-place:
+	$(ORFS_SHARD) $(SHARD_RESULTS_DIR)/3_3_place_gp.odb
+
+shard-global-place-odb:
+	@echo $(SHARD_RESULTS_DIR)/3_3_place_gp.odb
+
+shard-place-odb:
+	@echo $(SHARD_RESULTS_DIR)/3_place.odb

@@ -1,0 +1,35 @@
+# ORFS design configuration of mfib_shard
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+SHARD_DIR := $(abspath $(COMMON_DIR)/../mfib_shard)
+
+export DESIGN_NAME = mfib_shard
+export DESIGN_NICKNAME = mfib_shard
+
+# Sources
+SHARD_MODULES = mfib_shard mfib_shard_queue mfib_shard_access mfib_way mfib_select \
+	mfib_secded_encode mfib_secded_decode mfib_sram mfib_clock_gate
+SHARD_VERILOG_FILES ?= $(wildcard $(addprefix $(PROJECT_DIR)/rtl/,$(addsuffix .sv,$(SHARD_MODULES))))
+export VERILOG_FILES = $(SHARD_VERILOG_FILES)
+export FLOW_SDC = $(PROJECT_DIR)/constraints/mfib_shard.sdc
+export SDC_FILE = $(FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 900
+
+# Floorplan
+# The core (205.0 x 129.6 um) holds the SRAM row, 182 um long and 84 um high,
+# with a 23 um strip east of it and a 45.6 um band north of it. It is sized
+# for 52% utilization (cells, taps and SRAMs) after the scan swap. Core and
+# die corners sit on multiples of 2.16 um, which fall on both the 0.27 um rows
+# and the 0.048 um M4 tracks, so the SRAM pins line up with the tracks.
+export DIE_AREA = 0 0 209.358 133.92
+export CORE_AREA = 2.16 2.16 207.198 131.76
+export FOOTPRINT_TCL = $(SHARD_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SHARD_DIR)/floorplan.tcl
+export PDN_TCL = $(SHARD_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
