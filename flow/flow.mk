@@ -16,7 +16,7 @@ ORFS_SHARD = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: shard-synth shard-floorplan shard-place shard-cts shard-image shard-clean
+.PHONY: shard-synth shard-floorplan shard-place shard-cts shard-route shard-final shard-image shard-clean
 
 shard-synth:
 	$(ORFS_SHARD) synth

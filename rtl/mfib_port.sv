@@ -116,8 +116,15 @@ module mfib_port #(
         end
     end
 
+    // The checks start at the first reset, because the state before it is
+    // unknown. The flag feeds only the assertion, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (rst_n && reset_seen) begin
             assert (!(push && !pop && filled[3]))
                 else $error("holding buffer overflow");
         end

@@ -112,8 +112,15 @@ module mfib_rob (
         end
     end
 
+    // The checks start at the first reset, because the state before it is
+    // unknown. The flag feeds only the assertion, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (rst_n && reset_seen) begin
             for (int k = 0; k < 20; k++) begin
                 assert (!(slot_write[k] && slot_valid[k]))
                     else $error("reorder slot %0d written while valid", k);

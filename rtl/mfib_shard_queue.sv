@@ -114,8 +114,15 @@ module mfib_shard_queue (
     end
 
     // The top's credits keep the queue from overflowing
+    // The checks start at the first reset, because the state before it is
+    // unknown. The flag feeds only the assertion, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_n && reset_seen) begin
             assert (occupancy_next <= 4'd8);
         end
     end
