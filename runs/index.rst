@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Setup is the worst slack at SS in
+``func``, hold the worst slack at FF, both in ps. Overflow is the global
+route's total overflow, DRC the router's final count, and area the standard
+cell area in um2. Figures from ORFS reports have an ideal clock at placement
+and estimated parasitics before routing. Every figure that includes an SRAM
+path rests on the typical-only SRAM view and is an estimate.
+
+================ ========= ======== ========== ======== ======== ===== ======== =========================================
+Run              Level     Commit   Stage      Setup    TNS      Hold  Overflow DRC / area
+================ ========= ======== ========== ======== ======== ===== ======== =========================================
+shard_place1     shard     29253a6  placement  +26.1    0        n/a   n/a      n/a / 2,359 (placed, 51.6%)
+shard_route1     shard     29253a6  GDS        -25.1    -492     -0.6  0        0 / 2,863 (signoff, 53.5%)
+================ ========= ======== ========== ======== ======== ===== ======== =========================================
+
+Records: :doc:`shard_place1`, :doc:`shard_route1`.
