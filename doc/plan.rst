@@ -37,6 +37,16 @@ Unit                         Content
 ``mfib_shard`` (8)           queue, access, ``WAYS`` way slices, select
 ============================ ======================================================
 
+The first synthesis (ORFS with the project's settings, slow corner) counted
+15,161 cells in a shard, 8 of them SRAMs, and about 37,000 in the top's own
+logic, where the four reorder buffers' write multiplexers take about 14,000.
+Placed, the shard has about 19,800 cells with its clock tree and repair
+buffers, so the block comes to about 8 x 19,800 + 37,000 = 195,000 cells.
+``WAYS`` is therefore kept at 8, the value within the allowed 6 to 8 that
+comes nearest the planned 200,000. A way is about 700 cells of a shard, so
+7 ways would take the total further below it, and lose an eighth of the
+table.
+
 Inside the shard, ``mfib_shard_queue`` holds eight entries and takes up to
 four a cycle, ``mfib_shard_access`` dequeues one entry a cycle and drives the
 SRAMs (and walks them at reset), each ``mfib_way`` corrects its SRAM's word
