@@ -77,7 +77,7 @@ class Run:
         self.notes = []
         self.figure_name = None
 
-    # helpers for programs
+    # queries for programs
 
     def ready(self, pipe):
         return self.outputs[0][pipe] == 1
@@ -650,7 +650,7 @@ def backpressure(run):
     entries = [entry for shard in hot for entry in load_table(run, 32, shard=shard)]
     phase = {"sweep": False, "loaded": False}
 
-    def bursts(pipe, shards, cycles):
+    def bursts(shards, cycles):
         end = run.cycle + cycles
         while run.cycle < end:
             for _ in range(run.rng.randint(1, 12)):
@@ -659,40 +659,57 @@ def backpressure(run):
             if gap:
                 yield Idle(gap)
 
-    def together(pipes, keys):
-        for pipe in pipes:
-            if pipe:
-                run.feed[pipe].append(lookup_beat(run.rng.choice(keys)))
-        if 0 in pipes:
-            yield Beat(lookup_beat(run.rng.choice(keys)))
-        else:
-            yield Idle(1)
+    def after_last(pipes, pointer):
+        return (max(pipes, key=lambda pipe: (pipe - pointer) % 4) + 1) % 4
 
-    def subset():
-        return [pipe for pipe in range(4) if run.rng.random() < 0.6] or [run.rng.randrange(4)]
-
-    def sweep():
-        # Steer a shard's pointer, grant a subset of pipes in one cycle, then
-        # run the shard out of credits. The burst starts with random subsets,
-        # so that it meets every credit count from one to four.
-        everyone = [0, 1, 2, 3]
-        for shard in range(8):
-            keys = run.keys(24, shard=shard)
-            for _ in range(8):
-                steer = run.rng.randrange(4)
-                for pipes in ([steer], [], [], subset(), [], [], subset(), subset(), everyone, everyone):
-                    yield from together(pipes, keys)
-                yield from drain_feeds(run)
-                yield Idle(10)
+    def grant_cases():
+        # Every partial grant. With the shard idle, three cycles of requests
+        # that are all granted (a, b and x pipes) leave F = 10 - a - b - x for
+        # the requesters that follow. The last of the x pipes, at a distance
+        # from the pointer that takes turns, leaves the pointer at the wanted
+        # value. Shards take turns so that each queue is empty again when its
+        # next case starts.
+        cases = []
+        for pointer in range(4):
+            for requesters in range(3, 16):
+                pipes = [pipe for pipe in range(4) if requesters >> pipe & 1]
+                for credits in range(1, len(pipes)):
+                    cases.append((pointer, pipes, credits))
+        keys = [run.keys(24, shard=shard) for shard in range(8)]
+        for number, (pointer, pipes, credits) in enumerate(cases):
+            for shard in range(8):
+                wanted = (number + shard) % 4
+                for attempt in range(64):
+                    total = run.rng.randint(1, min(4, 8 - credits))
+                    pair = 10 - credits - total
+                    first = run.rng.randint(max(1, pair - 4), min(4, pair - 1))
+                    first_pipes = run.rng.sample(range(4), first)
+                    second_pipes = run.rng.sample(range(4), pair - first)
+                    before = after_last(second_pipes, after_last(first_pipes, run.model.pointer[shard]))
+                    distance = (pointer - 1 - before) % 4
+                    if distance + 1 >= total and (distance == wanted or attempt >= 48):
+                        break
+                reach = [(before + step) % 4 for step in range(distance + 1)]
+                third_pipes = [reach[-1]] + run.rng.sample(reach[:-1], total - 1)
+                columns = [first_pipes, second_pipes, third_pipes, pipes, [], [], []]
+                for pipe in range(4):
+                    for column in columns:
+                        if pipe in column:
+                            run.feed[pipe].append(lookup_beat(run.rng.choice(keys[shard])))
+                        else:
+                            run.feed[pipe].append(Idle(1))
+                while run.feed[0]:
+                    yield feed_action(run.feed[0].pop(0))
+        yield from drain_feeds(run)
 
     def loader():
         yield from wait_ready(run)
         for key, way, interface, group, rpf_check in entries:
             yield from write_entry(run, key, way, interface, group, 1, rpf_check)
         phase["sweep"] = True
-        yield from sweep()
+        yield from grant_cases()
         phase["loaded"] = True
-        yield from bursts(0, hot, 300)
+        yield from bursts(hot, 300)
 
         # configuration under contention for shard 0 and the hot shards
         for _ in range(12):
@@ -701,21 +718,21 @@ def backpressure(run):
             yield from write_entry(run, key, run.rng.randrange(run.ways), interface, group)
             yield Beat(lookup_beat(key, interface))
             yield Beat(reserved_beat() if run.rng.random() < 0.5 else seed_beat(0))
-        yield from bursts(0, [4], 200)
+        yield from bursts([4], 200)
         for shard in range(4):
-            yield from bursts(0, (shard, shard + 4), 80)
-        yield from bursts(0, list(range(8)), 100)
+            yield from bursts((shard, shard + 4), 80)
+        yield from bursts(list(range(8)), 100)
 
     def looker(pipe):
         yield Until(lambda: phase["sweep"])
         while not phase["loaded"] or run.feed[pipe]:
             yield feed_action(run.feed[pipe].pop(0)) if run.feed[pipe] else Idle(1)
-        yield from bursts(pipe, hot, 300)
-        yield from bursts(pipe, (0, 1), 200)
-        yield from bursts(pipe, [4], 200)
+        yield from bursts(hot, 300)
+        yield from bursts((0, 1), 200)
+        yield from bursts([4], 200)
         for shard in range(4):
-            yield from bursts(pipe, (shard, shard + 4), 80)
-        yield from bursts(pipe, list(range(8)), 100)
+            yield from bursts((shard, shard + 4), 80)
+        yield from bursts(list(range(8)), 100)
 
     run.programs = [loader(), looker(1), looker(2), looker(3)]
 
@@ -964,6 +981,17 @@ def seed_in_flight(run):
         yield Beat(seed_beat(0))
         yield Beat(lookup_mix(run, entries, 0.0))
         yield Idle(40)
+
+        # Toggle the seed while the holding buffers are full, so that waiting
+        # requests in every buffer slot move to other shards and back.
+        for _ in range(16):
+            yield Beat(lookup_mix(run, shard_zero, 0.0))
+            yield Beat(seed_beat(run.rng.choice((0x71A4, 0x2C39, 0xE5D6, 0x0B1B))))
+            yield Idle(run.rng.randint(4, 12))
+            yield Beat(lookup_mix(run, shard_zero, 0.0))
+            yield Beat(seed_beat(0))
+            yield Idle(run.rng.randint(4, 12))
+        yield Idle(20)
         phase["end"] = True
 
     shard_zero = [entry for entry in entries if hash_key(entry[0], 0)[0] == 0]
