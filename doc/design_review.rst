@@ -123,7 +123,10 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
      - A way with a double error never matches. A hit always carries
        corrected data, and a route damaged beyond correction reads as a miss
        with the uncorrectable bit set.
-     - ``errors`` (both cases, by injected flips)
+     - ``errors`` (both cases, by injected flips). Two keys two bits apart
+       never share a bucket under one seed, because the CRC of every 76-bit
+       pattern of weight one or two is nonzero in its low 11 bits, so the
+       run writes A under an earlier seed into B's bucket.
    * - S2
      - The top's IR-drop run had no stated load for the shards, which draw
        most of the current (192 mW of SRAM alone), so the top could pass its
