@@ -8,9 +8,11 @@
     "rtl/mfib_way.sv",
     "rtl/mfib_select.sv",
     "rtl/mfib_shard_queue.sv",
+    "rtl/mfib_shard_hash.sv",
     "rtl/mfib_shard_access.sv",
     "rtl/mfib_shard.sv",
     "rtl/mfib_sync.sv",
+    "rtl/mfib_reset_stage.sv",
     "rtl/mfib_reset.sv",
     "rtl/mfib_port.sv",
     "rtl/mfib_hash.sv",

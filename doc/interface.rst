@@ -223,7 +223,7 @@ The reorder buffer
 
 Each pipe's reorder buffer has 20 slots. A request issued in cycle ``t`` owns
 slot ``t mod 20`` of its pipe. Its result is written into that slot between
-``t + 6`` and ``t + 13``. In cycle ``u`` the release side reads slot
+``t + 7`` and ``t + 14``. In cycle ``u`` the release side reads slot
 ``(u - 18) mod 20``. A result found there goes to the release register and
 then to the output register, and appears on the port in ``u + 2``.
 
@@ -318,10 +318,11 @@ Port                Dir   Width Function
 ``clk``             in    1     core clock
 ``rst_n``           in    1     synchronous reset from the top, active low
 ``lane_valid``      in    4     this shard's grants, one per pipe
-``lane0_data``      in    148   pipe 0's issued request, with write fields
-``lane1_data``      in    100   pipe 1's issued request
-``lane2_data``      in    100   pipe 2's issued request
-``lane3_data``      in    100   pipe 3's issued request
+``lane0_data``      in    140   pipe 0's issued request, with write fields
+``lane1_data``      in    92    pipe 1's issued request
+``lane2_data``      in    92    pipe 2's issued request
+``lane3_data``      in    92    pipe 3's issued request
+``lane_seed``       in    16    hash seed in force in the issue cycle
 ``result_valid``    out   1     a result this cycle
 ``result_pipe``     out   2     pipe of the result
 ``result_slot``     out   5     reorder slot of the result
@@ -334,25 +335,26 @@ Port                Dir   Width Function
 
 The lanes are broadcast to all eight shards, and ``lane_valid`` is each
 shard's own, so shard instances need no identity. Lane ``p`` carries pipe
-``p``'s request, valid in the cycle after its issue.
+``p``'s request, valid in the cycle after its issue. ``lane_seed`` is shared by
+the four lanes and valid with them. The shard computes the bucket, ``crc[10:3]``
+of the section "Hash", from the key and ``lane_seed``.
 
 ========== =====================================================
 Lane bits  Field
 ========== =====================================================
 75:0       key
 86:76      ingress interface
-94:87      bucket
-99:95      reorder slot
-101:100    kind (lane 0 only): 0 lookup, 1 write, 2 no-op
-104:102    way (lane 0, write)
-115:105    expected interface (lane 0, write)
-129:116    group index (lane 0, write)
-130        valid (lane 0, write)
-131        RPF-check enable (lane 0, write)
-138:132    flip A position (lane 0, write)
-139        flip A enable (lane 0, write)
-146:140    flip B position (lane 0, write)
-147        flip B enable (lane 0, write)
+91:87      reorder slot
+93:92      kind (lane 0 only): 0 lookup, 1 write, 2 no-op
+96:94      way (lane 0, write)
+107:97     expected interface (lane 0, write)
+121:108    group index (lane 0, write)
+122        valid (lane 0, write)
+123        RPF-check enable (lane 0, write)
+130:124    flip A position (lane 0, write)
+131        flip A enable (lane 0, write)
+138:132    flip B position (lane 0, write)
+139        flip B enable (lane 0, write)
 ========== =====================================================
 
 Seed and reserved beats go to shard 0 as no-ops. A shard's pipeline, with the
@@ -362,16 +364,17 @@ lane valid in cycle ``i`` (the cycle after issue):
 Cycle        Stage
 ============ =====================================================
 ``i``        lanes written into the queue at the cycle's end
-``i + 1``    earliest dequeue: bucket and control to the SRAMs
-``i + 2``    SRAM read, SEC-DED correction, corrected register
-``i + 3``    key compare and select, result register
+``i + 1``    earliest dequeue: bucket hash, access register
+``i + 2``    bucket and control to the SRAMs
+``i + 3``    SRAM read, SEC-DED correction, corrected register
+``i + 4``    key compare and select, result register
 ============ =====================================================
 
 ``result_valid`` is high in the cycle after the result register is loaded,
-which for an uncontended request is ``i + 4``, that is issue plus 5. A write
-is done by the SRAM of its way at the end of its dequeue cycle, and its
-no-data result follows the same pipeline, so every dequeued request returns
-exactly one result, with ``result_valid`` high three cycles after its dequeue
-cycle. ``result_pipe``, ``result_slot`` and ``result_data`` are zero in every
+which for an uncontended request is ``i + 5``, that is issue plus 6. A write
+is done by the SRAM of its way at the end of the cycle after its dequeue
+cycle, and its no-data result follows the same pipeline, so every dequeued
+request returns exactly one result, with ``result_valid`` high four cycles
+after its dequeue cycle. ``result_pipe``, ``result_slot`` and ``result_data`` are zero in every
 cycle without a result. ``init_done`` rises after
 the reset walk and stays high until the next reset.

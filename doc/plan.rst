@@ -64,20 +64,21 @@ the shard has a credit.
 Cycle  Stage                                              Place
 ====== ================================================== ==============
 c0     port register                                      west strip
-c1     crossing through a row channel into the buffer     channel, spine
-c2     rotation, CRC, credit check and grant (issue)      spine
+c1     crossing into the buffer, shard tags of the key     channel, spine
+c2     credit check and grant (issue)                     spine
 c3     lanes broadcast, written into the shard queue      spine, shard
-c4     dequeue, SRAM address and control                  shard
-c5     SRAM read, syndrome and correction per way          way slice
-c6     key compare, priority select, result register      shard
-c7     result register                                    spine
-c8     reorder-buffer write                               spine
-c9     release register (at the earliest)                 spine
-c10    output register (at the earliest)                  west strip
+c4     dequeue, bucket hash into the access register      shard
+c5     SRAM address and control to the macros             shard
+c6     SRAM read, syndrome and correction per way          way slice
+c7     key compare, priority select, result register      shard
+c8     result register                                    spine
+c9     reorder-buffer write                               spine
+c10    release register (at the earliest)                 spine
+c11    output register (at the earliest)                  west strip
 ====== ================================================== ==============
 
-The uncontended path is 11 cycles from handshake to port, within the 12
-allowed. The reorder buffer holds every result until exactly 20 cycles after
+The uncontended path is 12 cycles from handshake to port, the most
+allowed, so no stage can be added. The reorder buffer holds every result until exactly 20 cycles after
 issue, so the result of an uncontended lookup is on its port in c22.
 
 Derived sizes
@@ -108,12 +109,13 @@ release one cycle early is caught with a counterexample.
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-A result reaches the reorder buffer six cycles after issue, plus its queue
-wait of up to seven, so it is written by issue plus 13 (plus 12 with the tighter bound above). The release side reads
-the slot at issue plus 18, which leaves five cycles of margin, then the
+A result reaches the reorder buffer seven cycles after issue, plus its
+queue wait of up to seven, so it is written by issue plus 14 (plus 13 with the
+tighter bound above). The release side reads the slot at issue plus 18, which
+leaves four cycles of margin, then the
 release and output registers put it on the port at issue plus 20. A slot is
 reused by the issue 20 cycles later, whose result cannot arrive before issue
-plus 26. Twenty slots per pipe, indexed by the issue cycle modulo 20, cover
+plus 27. Twenty slots per pipe, indexed by the issue cycle modulo 20, cover
 the whole window with one slot per cycle, so up to eight results (one per
 shard) can be written into distinct slots of one buffer in one cycle.
 
@@ -203,16 +205,21 @@ about 830 ps of logic and wire.
 Path                                               Estimate
 ================================================== ===============
 port pin (360 ps outside) to port register          under 450 ps
-port register, channel crossing, holding buffer     about 350 ps
-buffer head, rotation, CRC, credit and grant        about 600 ps
-issue register to shard queue entry                 about 400 ps
+port register, crossing, shard tags, buffer         about 700 ps
+buffer head, tag, credit and grant                  about 500 ps
+issue register to shard queue entry                 about 550 ps
+head register, rotation and CRC, access register    about 550 ps
 SRAM read (250 ps derated), correction, register    650 to 780 ps
 corrected register, compare, select, result reg     about 450 ps
 release register to output register (405 ps out)    under 450 ps
 ================================================== ===============
 
-The SRAM read and correction is the tightest stage, so the way slice sits in
-the channel beside its macro. Port budgets count from the mean clock arrival
+The SRAM read and correction is the tightest stage of the shard, so the way
+slice sits in the channel beside its macro. The full CRC does not fit beside
+the grant, so only the three shard bits are taken as a request enters the
+holding buffer (for all 16 rotations, so that a seed change only picks
+another), and the bucket is hashed in the shard after dequeue from the key and
+the seed that the lanes carry. Port budgets count from the mean clock arrival
 at the port registers, so the top's insertion delay is not charged to them.
 The port registers of the strip sit on one branch of the tree within 30 ps
 of their mean. At the shard boundary the first allocation is 300 ps outside

@@ -35,8 +35,10 @@ module mfib (
 );
 
     logic                  port_rst_n;
-    logic                  top_rst_n;
-    logic                  shard_rst_n;
+    logic [3:0]            strip_rst_n;
+    logic [3:0]            spine_rst_n;
+    logic                  crossbar_rst_n;
+    logic [7:0]            shard_rst_n;
     logic                  initialized;
     logic [3:0]            beat_valid;
     logic [3:0][87:0]      beat_data;
@@ -57,12 +59,12 @@ module mfib (
     logic                  seed_issue;
     logic                  seed_issued;
     logic [3:0][2:0]       head_shard;
-    logic [3:0][7:0]       head_bucket;
     logic [7:0][3:0]       lane_valid;
-    logic [147:0]          lane0_data;
-    logic [99:0]           lane1_data;
-    logic [99:0]           lane2_data;
-    logic [99:0]           lane3_data;
+    logic [139:0]          lane0_data;
+    logic [91:0]           lane1_data;
+    logic [91:0]           lane2_data;
+    logic [91:0]           lane3_data;
+    logic [15:0]           lane_seed;
     logic [7:0]            result_valid;
     logic [7:0][1:0]       result_pipe;
     logic [7:0][4:0]       result_slot;
@@ -80,13 +82,15 @@ module mfib (
 
     // Reset
     mfib_reset u_reset (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .init_done   (init_done),
-        .port_rst_n  (port_rst_n),
-        .top_rst_n   (top_rst_n),
-        .shard_rst_n (shard_rst_n),
-        .initialized (initialized)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .init_done      (init_done),
+        .port_rst_n     (port_rst_n),
+        .strip_rst_n    (strip_rst_n),
+        .spine_rst_n    (spine_rst_n),
+        .crossbar_rst_n (crossbar_rst_n),
+        .shard_rst_n    (shard_rst_n),
+        .initialized    (initialized)
     );
 
     // Request ports
@@ -95,7 +99,8 @@ module mfib (
     ) u_port0 (
         .clk          (clk),
         .port_rst_n   (port_rst_n),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[0]),
+        .rst_n        (spine_rst_n[0]),
         .initialized  (initialized),
         .scan_en      (scan_en),
         .req_valid    (req0_valid),
@@ -117,7 +122,8 @@ module mfib (
     ) u_port1 (
         .clk          (clk),
         .port_rst_n   (port_rst_n),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[1]),
+        .rst_n        (spine_rst_n[1]),
         .initialized  (initialized),
         .scan_en      (scan_en),
         .req_valid    (req1_valid),
@@ -139,7 +145,8 @@ module mfib (
     ) u_port2 (
         .clk          (clk),
         .port_rst_n   (port_rst_n),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[2]),
+        .rst_n        (spine_rst_n[2]),
         .initialized  (initialized),
         .scan_en      (scan_en),
         .req_valid    (req2_valid),
@@ -161,7 +168,8 @@ module mfib (
     ) u_port3 (
         .clk          (clk),
         .port_rst_n   (port_rst_n),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[3]),
+        .rst_n        (spine_rst_n[3]),
         .initialized  (initialized),
         .scan_en      (scan_en),
         .req_valid    (req3_valid),
@@ -181,7 +189,7 @@ module mfib (
     // Configuration beats and seed
     mfib_config u_config (
         .clk             (clk),
-        .rst_n           (top_rst_n),
+        .rst_n           (crossbar_rst_n),
         .beat_valid      (beat_valid[0]),
         .beat_data       (beat_data[0]),
         .beat_shards     (beat_shards[0]),
@@ -200,7 +208,7 @@ module mfib (
     // Hash
     mfib_hash u_hash0 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .rst_n        (spine_rst_n[0]),
         .scan_en      (scan_en),
         .entry_key    (beat_data[0][75:0]),
         .entry_shards (beat_shards[0]),
@@ -213,15 +221,12 @@ module mfib (
         .seed_value   (head0_entry[15:0]),
         .seed_issue   (seed_issue),
         .seed_issued  (seed_issued),
-        .seed         (seed),
-        .head_key     (head0_entry[75:0]),
-        .shard        (head_shard[0]),
-        .bucket       (head_bucket[0])
+        .shard        (head_shard[0])
     );
 
     mfib_hash u_hash1 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .rst_n        (spine_rst_n[1]),
         .scan_en      (scan_en),
         .entry_key    (beat_data[1][75:0]),
         .entry_shards (beat_shards[1]),
@@ -234,15 +239,12 @@ module mfib (
         .seed_value   (head0_entry[15:0]),
         .seed_issue   (seed_issue),
         .seed_issued  (seed_issued),
-        .seed         (seed),
-        .head_key     (head1_entry[75:0]),
-        .shard        (head_shard[1]),
-        .bucket       (head_bucket[1])
+        .shard        (head_shard[1])
     );
 
     mfib_hash u_hash2 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .rst_n        (spine_rst_n[2]),
         .scan_en      (scan_en),
         .entry_key    (beat_data[2][75:0]),
         .entry_shards (beat_shards[2]),
@@ -255,15 +257,12 @@ module mfib (
         .seed_value   (head0_entry[15:0]),
         .seed_issue   (seed_issue),
         .seed_issued  (seed_issued),
-        .seed         (seed),
-        .head_key     (head2_entry[75:0]),
-        .shard        (head_shard[2]),
-        .bucket       (head_bucket[2])
+        .shard        (head_shard[2])
     );
 
     mfib_hash u_hash3 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .rst_n        (spine_rst_n[3]),
         .scan_en      (scan_en),
         .entry_key    (beat_data[3][75:0]),
         .entry_shards (beat_shards[3]),
@@ -276,40 +275,39 @@ module mfib (
         .seed_value   (head0_entry[15:0]),
         .seed_issue   (seed_issue),
         .seed_issued  (seed_issued),
-        .seed         (seed),
-        .head_key     (head3_entry[75:0]),
-        .shard        (head_shard[3]),
-        .bucket       (head_bucket[3])
+        .shard        (head_shard[3])
     );
 
     // Credits, grant and issue
     mfib_request_xbar u_request_xbar (
         .clk         (clk),
-        .rst_n       (top_rst_n),
+        .rst_n       (crossbar_rst_n),
         .head_valid  (head_valid),
         .head0_entry (head0_entry[134:0]),
         .head1_entry (head1_entry),
         .head2_entry (head2_entry),
         .head3_entry (head3_entry),
         .head_shard  (head_shard),
-        .head_bucket (head_bucket),
+        .seed        (seed),
         .pop         (pop),
         .lane_valid  (lane_valid),
         .lane0_data  (lane0_data),
         .lane1_data  (lane1_data),
         .lane2_data  (lane2_data),
-        .lane3_data  (lane3_data)
+        .lane3_data  (lane3_data),
+        .lane_seed   (lane_seed)
     );
 
     // Shards
     mfib_shard u_shard0 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[0]),
         .lane_valid   (lane_valid[0]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[0]),
         .result_pipe  (result_pipe[0]),
         .result_slot  (result_slot[0]),
@@ -322,12 +320,13 @@ module mfib (
 
     mfib_shard u_shard1 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[1]),
         .lane_valid   (lane_valid[1]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[1]),
         .result_pipe  (result_pipe[1]),
         .result_slot  (result_slot[1]),
@@ -340,12 +339,13 @@ module mfib (
 
     mfib_shard u_shard2 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[2]),
         .lane_valid   (lane_valid[2]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[2]),
         .result_pipe  (result_pipe[2]),
         .result_slot  (result_slot[2]),
@@ -358,12 +358,13 @@ module mfib (
 
     mfib_shard u_shard3 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[3]),
         .lane_valid   (lane_valid[3]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[3]),
         .result_pipe  (result_pipe[3]),
         .result_slot  (result_slot[3]),
@@ -376,12 +377,13 @@ module mfib (
 
     mfib_shard u_shard4 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[4]),
         .lane_valid   (lane_valid[4]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[4]),
         .result_pipe  (result_pipe[4]),
         .result_slot  (result_slot[4]),
@@ -394,12 +396,13 @@ module mfib (
 
     mfib_shard u_shard5 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[5]),
         .lane_valid   (lane_valid[5]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[5]),
         .result_pipe  (result_pipe[5]),
         .result_slot  (result_slot[5]),
@@ -412,12 +415,13 @@ module mfib (
 
     mfib_shard u_shard6 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[6]),
         .lane_valid   (lane_valid[6]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[6]),
         .result_pipe  (result_pipe[6]),
         .result_slot  (result_slot[6]),
@@ -430,12 +434,13 @@ module mfib (
 
     mfib_shard u_shard7 (
         .clk          (clk),
-        .rst_n        (shard_rst_n),
+        .rst_n        (shard_rst_n[7]),
         .lane_valid   (lane_valid[7]),
         .lane0_data   (lane0_data),
         .lane1_data   (lane1_data),
         .lane2_data   (lane2_data),
         .lane3_data   (lane3_data),
+        .lane_seed    (lane_seed),
         .result_valid (result_valid[7]),
         .result_pipe  (result_pipe[7]),
         .result_slot  (result_slot[7]),
@@ -449,7 +454,7 @@ module mfib (
     // Results
     mfib_result_xbar u_result_xbar (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .rst_n        (crossbar_rst_n),
         .result_valid (result_valid),
         .result_pipe  (result_pipe),
         .result_slot  (result_slot),
@@ -460,7 +465,8 @@ module mfib (
 
     mfib_rob u_rob0 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[0]),
+        .rst_n        (spine_rst_n[0]),
         .scan_en      (scan_en),
         .write_select (rob_select[0]),
         .write_data   (write_data),
@@ -470,7 +476,8 @@ module mfib (
 
     mfib_rob u_rob1 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[1]),
+        .rst_n        (spine_rst_n[1]),
         .scan_en      (scan_en),
         .write_select (rob_select[1]),
         .write_data   (write_data),
@@ -480,7 +487,8 @@ module mfib (
 
     mfib_rob u_rob2 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[2]),
+        .rst_n        (spine_rst_n[2]),
         .scan_en      (scan_en),
         .write_select (rob_select[2]),
         .write_data   (write_data),
@@ -490,7 +498,8 @@ module mfib (
 
     mfib_rob u_rob3 (
         .clk          (clk),
-        .rst_n        (top_rst_n),
+        .strip_rst_n  (strip_rst_n[3]),
+        .rst_n        (spine_rst_n[3]),
         .scan_en      (scan_en),
         .write_select (rob_select[3]),
         .write_data   (write_data),

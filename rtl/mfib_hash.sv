@@ -1,11 +1,12 @@
-// Shard and bucket of the requests of one pipe: rotation by the seed, then the
-// seeded CRC-16 (0x1021)
+// Shard of the requests of one pipe: rotation by the seed, then the seeded
+// CRC-16 (0x1021)
 //
 // The CRC is linear, so crc = L(key rotated by seed[3:0]) ^ S(seed). The shard bits
 // decide the grant and have the least time, so we compute their L part as a request
 // enters the holding buffer, for all 16 rotations, and keep a shard tag per buffer
 // entry for the seed in force. When a seed beat issues, every tag is picked again
-// for the new seed. The bucket is computed at the head from the key.
+// for the new seed. The shard computes the bucket from the key and the seed that
+// the lanes carry.
 //
 // An entry written in the cycle in which a seed beat issues has no time left for the
 // late choice of seed, so it gets a second tag for the new seed and a bit that picks
@@ -28,11 +29,8 @@ module mfib_hash (
     input  logic [15:0] seed_value,
     input  logic        seed_issue,
     input  logic        seed_issued,
-    input  logic [15:0] seed,
 
-    input  logic [75:0] head_key,
-    output logic [2:0]  shard,
-    output logic [7:0]  bucket
+    output logic [2:0]  shard
 );
 
     localparam logic [15:0] POLYNOMIAL = 16'h1021;
@@ -87,8 +85,6 @@ module mfib_hash (
     logic [2:0]       push_tag;
     logic [2:0]       push_seed_tag;
     logic [3:0][2:0]  head_tag;
-    logic [4:0][75:0] rotated;
-    logic [10:3]      crc;
 
     // Shard bits without the seed, for rotations 0 to 15
     for (genvar r = 0; r < 16; r++) begin : g_rotation
@@ -173,21 +169,5 @@ module mfib_hash (
             shard |= read_select[k] ? head_tag[k] : '0;
         end
     end
-
-    // Left rotation of the head key by seed[3:0]
-    assign rotated[0] = head_key;
-
-    for (genvar k = 0; k < 4; k++) begin : g_rotate
-        localparam int STEP = 1 << k;
-        assign rotated[k + 1] = seed[k] ? {rotated[k][75 - STEP:0], rotated[k][75:76 - STEP]} : rotated[k];
-    end
-
-    // Bucket
-    for (genvar j = 3; j < 11; j++) begin : g_crc
-        localparam logic [91:0] TERM = crc_term(4'(j));
-        assign crc[j] = ^({seed, rotated[4]} & TERM);
-    end
-
-    assign bucket = crc[10:3];
 
 endmodule

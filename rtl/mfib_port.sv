@@ -9,6 +9,7 @@ module mfib_port #(
 ) (
     input  logic             clk,
     input  logic             port_rst_n,
+    input  logic             strip_rst_n,
     input  logic             rst_n,
     input  logic             initialized,
     input  logic             scan_en,
@@ -38,7 +39,7 @@ module mfib_port #(
     assign accept = req_valid & req_ready;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!strip_rst_n) begin
             beat_valid <= 1'b0;
         end else begin
             beat_valid <= accept;

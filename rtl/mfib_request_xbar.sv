@@ -4,7 +4,9 @@
 // keep a copy of its occupancy here and know its free credits without a wire back
 // from the shard. In each cycle every shard grants up to its free credits among the
 // pipes whose head request it owns, in round-robin order, and a grant is the issue.
-// The issue registers broadcast four lanes to all shards with per-shard valid bits.
+// The issue registers broadcast four lanes to all shards with per-shard valid bits,
+// and with the seed in force in the issue cycle, from which the shards hash the
+// bucket.
 module mfib_request_xbar (
     input  logic             clk,
     input  logic             rst_n,
@@ -15,21 +17,21 @@ module mfib_request_xbar (
     input  logic [86:0]      head2_entry,
     input  logic [86:0]      head3_entry,
     input  logic [3:0][2:0]  head_shard,
-    input  logic [3:0][7:0]  head_bucket,
+    input  logic [15:0]      seed,
     output logic [3:0]       pop,
 
     output logic [7:0][3:0]  lane_valid,
-    output logic [147:0]     lane0_data,
-    output logic [99:0]      lane1_data,
-    output logic [99:0]      lane2_data,
-    output logic [99:0]      lane3_data
+    output logic [139:0]     lane0_data,
+    output logic [91:0]      lane1_data,
+    output logic [91:0]      lane2_data,
+    output logic [91:0]      lane3_data,
+    output logic [15:0]      lane_seed
 );
 
     logic [7:0][31:0] pop_table;
     logic [4:0]       issue_slot;
     logic [4:0]       lane_slot;
     logic [3:0][86:0] lane_request;
-    logic [3:0][7:0]  lane_bucket;
     logic [47:0]      lane0_write;
 
     // Grants, their number and the next pointer of one shard for a set of requesting
@@ -188,13 +190,13 @@ module mfib_request_xbar (
         lane_request[1] <= head1_entry;
         lane_request[2] <= head2_entry;
         lane_request[3] <= head3_entry;
-        lane_bucket <= head_bucket;
         lane0_write <= head0_entry[134:87];
+        lane_seed <= seed;
     end
 
-    assign lane0_data = {lane0_write, lane_slot, lane_bucket[0], lane_request[0]};
-    assign lane1_data = {lane_slot, lane_bucket[1], lane_request[1]};
-    assign lane2_data = {lane_slot, lane_bucket[2], lane_request[2]};
-    assign lane3_data = {lane_slot, lane_bucket[3], lane_request[3]};
+    assign lane0_data = {lane0_write, lane_slot, lane_request[0]};
+    assign lane1_data = {lane_slot, lane_request[1]};
+    assign lane2_data = {lane_slot, lane_request[2]};
+    assign lane3_data = {lane_slot, lane_request[3]};
 
 endmodule

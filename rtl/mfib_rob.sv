@@ -1,11 +1,12 @@
 // Reorder buffer of one pipe
 //
 // A request issued in cycle t owns slot t mod 20, and its result is written there by
-// the result crossbar between t + 6 and t + 13. In cycle u the release side reads and
+// the result crossbar between t + 7 and t + 14. In cycle u the release side reads and
 // clears slot (u - 18) mod 20, so every result leaves the output register on the port
 // exactly 20 cycles after its issue.
 module mfib_rob (
     input  logic             clk,
+    input  logic             strip_rst_n,
     input  logic             rst_n,
     input  logic             scan_en,
 
@@ -103,7 +104,7 @@ module mfib_rob (
 
     // Output register
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!strip_rst_n) begin
             res_valid <= 1'b0;
             res_data <= '0;
         end else begin

@@ -9,10 +9,11 @@ module mfib_shard #(
     input  logic         clk,
     input  logic         rst_n,
     input  logic [3:0]   lane_valid,
-    input  logic [147:0] lane0_data,
-    input  logic [99:0]  lane1_data,
-    input  logic [99:0]  lane2_data,
-    input  logic [99:0]  lane3_data,
+    input  logic [139:0] lane0_data,
+    input  logic [91:0]  lane1_data,
+    input  logic [91:0]  lane2_data,
+    input  logic [91:0]  lane3_data,
+    input  logic [15:0]  lane_seed,
     output logic         result_valid,
     output logic [1:0]   result_pipe,
     output logic [4:0]   result_slot,
@@ -36,11 +37,11 @@ module mfib_shard #(
     end
 
     // We encode a write on its way into the queue, which leaves only the bit flips for
-    // the dequeue cycle
+    // the access cycle
     logic [7:0] lane0_check;
 
     mfib_secded_encode u_encode (
-        .data  ({lane0_data[131:116], lane0_data[115:105], lane0_data[75:0]}),
+        .data  ({lane0_data[123:108], lane0_data[107:97], lane0_data[75:0]}),
         .check (lane0_check)
     );
 
@@ -48,7 +49,7 @@ module mfib_shard #(
     logic         head_valid;
     logic [75:0]  head_key;
     logic [10:0]  head_interface;
-    logic [7:0]   head_bucket;
+    logic [15:0]  head_seed;
     logic [4:0]   head_slot;
     logic [1:0]   head_pipe;
     logic [1:0]   head_kind;
@@ -72,10 +73,11 @@ module mfib_shard #(
         .lane1_data           (lane1_data),
         .lane2_data           (lane2_data),
         .lane3_data           (lane3_data),
+        .lane_seed            (lane_seed),
         .head_valid           (head_valid),
         .head_key             (head_key),
         .head_interface       (head_interface),
-        .head_bucket          (head_bucket),
+        .head_seed            (head_seed),
         .head_slot            (head_slot),
         .head_pipe            (head_pipe),
         .head_kind            (head_kind),
@@ -112,7 +114,7 @@ module mfib_shard #(
         .head_valid           (head_valid),
         .head_key             (head_key),
         .head_interface       (head_interface),
-        .head_bucket          (head_bucket),
+        .head_seed            (head_seed),
         .head_slot            (head_slot),
         .head_pipe            (head_pipe),
         .head_kind            (head_kind),

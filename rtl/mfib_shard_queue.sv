@@ -2,22 +2,23 @@
 // round-robin order from the pointer P, which moves by the same rule as the top's
 // grant, so requests are served in grant order. One entry leaves in every cycle in
 // which the queue is not empty. We keep a copy of the oldest entry in a head
-// register, loaded from the entries or straight from the lanes, so that the SRAM
-// inputs start at a register and not at an eight-way mux.
+// register, loaded from the entries or straight from the lanes, so that the bucket
+// hash starts at a register and not at an eight-way mux.
 module mfib_shard_queue (
     input  logic         clk,
     input  logic         reset_n,
     input  logic         scan_en,
     input  logic [3:0]   lane_valid,
-    input  logic [147:0] lane0_data,
+    input  logic [139:0] lane0_data,
     input  logic [7:0]   lane0_check,
-    input  logic [99:0]  lane1_data,
-    input  logic [99:0]  lane2_data,
-    input  logic [99:0]  lane3_data,
+    input  logic [91:0]  lane1_data,
+    input  logic [91:0]  lane2_data,
+    input  logic [91:0]  lane3_data,
+    input  logic [15:0]  lane_seed,
     output logic         head_valid,
     output logic [75:0]  head_key,
     output logic [10:0]  head_interface,
-    output logic [7:0]   head_bucket,
+    output logic [15:0]  head_seed,
     output logic [4:0]   head_slot,
     output logic [1:0]   head_pipe,
     output logic [1:0]   head_kind,
@@ -34,21 +35,22 @@ module mfib_shard_queue (
 
     localparam logic [1:0] KIND_WRITE = 2'd1;
 
-    // Lane words: kind, interface, slot, bucket and key
-    logic [101:0] lane_word [4];
+    // Lane words: kind, interface, slot and key
+    logic [93:0]  lane_word [4];
     logic [10:0]  lane0_interface;
     logic [42:0]  lane0_write;
 
     // A write carries its expected interface where a lookup has the ingress
-    assign lane0_interface = (lane0_data[101:100] == KIND_WRITE) ? lane0_data[115:105] : lane0_data[86:76];
+    assign lane0_interface = (lane0_data[93:92] == KIND_WRITE) ? lane0_data[107:97] : lane0_data[86:76];
 
-    assign lane_word[0] = {lane0_data[101:100], lane0_interface, lane0_data[99:87], lane0_data[75:0]};
-    assign lane_word[1] = {2'd0, lane1_data[86:76], lane1_data[99:87], lane1_data[75:0]};
-    assign lane_word[2] = {2'd0, lane2_data[86:76], lane2_data[99:87], lane2_data[75:0]};
-    assign lane_word[3] = {2'd0, lane3_data[86:76], lane3_data[99:87], lane3_data[75:0]};
+    assign lane_word[0] = {lane0_data[93:92], lane0_interface, lane0_data[91:87], lane0_data[75:0]};
+    assign lane_word[1] = {2'd0, lane1_data[86:76], lane1_data[91:87], lane1_data[75:0]};
+    assign lane_word[2] = {2'd0, lane2_data[86:76], lane2_data[91:87], lane2_data[75:0]};
+    assign lane_word[3] = {2'd0, lane3_data[86:76], lane3_data[91:87], lane3_data[75:0]};
 
-    // Only lane 0 carries writes, so every entry takes its write fields from lane 0
-    assign lane0_write = {lane0_check, lane0_data[147:116], lane0_data[104:102]};
+    // Only lane 0 carries writes, so every entry takes its write fields from lane 0.
+    // The seed is shared by all lanes in the same way.
+    assign lane0_write = {lane0_check, lane0_data[139:108], lane0_data[96:94]};
 
     // Pointers
     logic [3:0] occupancy;
@@ -128,9 +130,10 @@ module mfib_shard_queue (
     end
 
     // Entries
-    logic [101:0] entry_word [8];
+    logic [93:0]  entry_word [8];
     logic [1:0]   entry_pipe [8];
     logic [42:0]  entry_write [8];
+    logic [15:0]  entry_seed [8];
 
     for (genvar entry = 0; entry < 8; entry++) begin : g_entry
         logic [2:0]   distance;
@@ -139,11 +142,12 @@ module mfib_shard_queue (
         logic         free_window;
         logic         load;
         logic         entry_clk;
-        logic [101:0] word_next;
+        logic [93:0]  word_next;
         logic [1:0]   pipe_next;
-        logic [101:0] word;
+        logic [93:0]  word;
         logic [1:0]   pipe;
         logic [42:0]  write_fields;
+        logic [15:0]  seed;
 
         // entry_place[k] is set when this entry is k places after the write pointer
         assign distance = 3'(entry) - write_pointer;
@@ -184,11 +188,13 @@ module mfib_shard_queue (
             word <= word_next;
             pipe <= pipe_next;
             write_fields <= lane0_write;
+            seed <= lane_seed;
         end
 
         assign entry_word[entry] = word;
         assign entry_pipe[entry] = pipe;
         assign entry_write[entry] = write_fields;
+        assign entry_seed[entry] = seed;
     end
 
     // Head register
@@ -197,9 +203,9 @@ module mfib_shard_queue (
     logic         head_clk;
     logic [2:0]   next_read_pointer;
     logic [3:0]   first;
-    logic [101:0] first_word;
+    logic [93:0]  first_word;
     logic [1:0]   first_pipe;
-    logic [101:0] head_word;
+    logic [93:0]  head_word;
     logic [42:0]  head_write;
 
     // With two or more entries the next head is already stored, otherwise it is the
@@ -234,9 +240,10 @@ module mfib_shard_queue (
         head_word <= refill ? entry_word[next_read_pointer] : first_word;
         head_pipe <= refill ? entry_pipe[next_read_pointer] : first_pipe;
         head_write <= refill ? entry_write[next_read_pointer] : lane0_write;
+        head_seed <= refill ? entry_seed[next_read_pointer] : lane_seed;
     end
 
-    assign {head_kind, head_interface, head_slot, head_bucket, head_key} = head_word;
+    assign {head_kind, head_interface, head_slot, head_key} = head_word;
     assign {head_check, head_flip_b_enable, head_flip_b_position, head_flip_a_enable, head_flip_a_position, head_rpf_enable, head_entry_valid, head_group, head_way} = head_write;
 
 endmodule

@@ -7,7 +7,7 @@ export DESIGN_NAME = mfib_shard
 export DESIGN_NICKNAME = mfib_shard
 
 # Sources
-SHARD_MODULES = mfib_shard mfib_shard_queue mfib_shard_access mfib_way mfib_select \
+SHARD_MODULES = mfib_shard mfib_shard_queue mfib_shard_access mfib_shard_hash mfib_way mfib_select \
 	mfib_secded_encode mfib_secded_decode mfib_sram mfib_clock_gate
 SHARD_VERILOG_FILES ?= $(wildcard $(addprefix $(PROJECT_DIR)/rtl/,$(addsuffix .sv,$(SHARD_MODULES))))
 export VERILOG_FILES = $(SHARD_VERILOG_FILES)
@@ -29,7 +29,24 @@ export PDN_TCL = $(SHARD_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Repair keeps 30 ps of setup slack, and hold buffers then stay off the lane
+# input paths, whose shared enqueue gates leave them with no setup slack to
+# spend. The hold margin covers the difference between routed and extracted
+# parasitics, which left scan shift paths 0.6 ps short at 5 ps.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+
+# Clock tree
+export POST_CTS_TCL = $(SHARD_DIR)/cts_post.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SHARD_DIR)/global_route_pre.tcl
+
+# ECO
+# Repair on extracted parasitics needs less margin than the flow's. Hold
+# buffers must still leave a few ps of setup slack.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
