@@ -136,3 +136,28 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        its own sign-off run (its SRAMs at 3 mW each plus its logic and clock
        power on the workload). The top's run must show all eight.
      - the top's ``power`` and ``ir`` checks (not yet run)
+   * - C1
+     - Trial placement of the top: the plan's c2 (rotation, CRC, credit and
+       grant) came to about 1,200 ps before wires, and the bucket CRC at the
+       buffer head reached the lane registers at about -1,000 ps after
+       placement.
+     - serious
+     - The grant uses shard tags computed as the request enters the buffer,
+       for all 16 rotations, so that a seed change only picks another. The
+       lanes carry the seed in force at issue instead of the bucket, and the
+       shard hashes the bucket after dequeue into an access register one
+       cycle before the SRAMs. Results reach the reorder buffer by issue plus
+       14 against its read at 18, and the uncontended path is 12 cycles, the
+       most allowed. Port behaviour is unchanged.
+     - every bench run (results at exactly issue plus 20); ``seed_in_flight``
+       and ``reseed``; placed timing of both levels
+   * - C2
+     - Trial placement of the top: one reset register fanned out to every
+       control flop of the die, about 2.1 ns.
+     - serious
+     - Each region (strip and spine of each pipe, the crossbars, each shard)
+       takes its own copy of the reset stage from the synchronizer, loaded
+       on the same edge, so the reset timeline at the ports is unchanged.
+       The copies stand in their own kept instances, so synthesis cannot
+       merge them.
+     - ``reset_mid``; placed timing of the top

@@ -63,8 +63,8 @@ the shard has a credit.
 ====== ================================================== ==============
 Cycle  Stage                                              Place
 ====== ================================================== ==============
-c0     port register                                      west strip
-c1     crossing into the buffer, shard tags of the key     channel, spine
+c0     seed-free shard bits of the key, port register     west strip
+c1     crossing into the buffer, shard tag for the seed   channel, spine
 c2     credit check and grant (issue)                     spine
 c3     lanes broadcast, written into the shard queue      spine, shard
 c4     dequeue, bucket hash into the access register      shard
@@ -204,8 +204,8 @@ about 830 ps of logic and wire.
 ================================================== ===============
 Path                                               Estimate
 ================================================== ===============
-port pin (360 ps outside) to port register          under 450 ps
-port register, crossing, shard tags, buffer         about 700 ps
+port pin (360 ps out), shard bits, port register    about 650 ps
+port register, crossing, tag pick, buffer           about 500 ps
 buffer head, tag, credit and grant                  about 500 ps
 issue register to shard queue entry                 about 550 ps
 head register, rotation and CRC, access register    about 550 ps

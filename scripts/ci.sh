@@ -15,8 +15,8 @@ step() {
 step "reference model"
 python3 -m pytest -q tests
 
-step "bench on the RTL"
-signoff run signoff/mfib.toml -j "$jobs" --only lock,design,bench --out "$out/signoff_top"
+step "bench, coverage and mutants on the RTL"
+signoff run signoff/mfib.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 signoff run signoff/mfib_shard.toml -j "$jobs" --only lock,design --out "$out/signoff_shard"
 
 step "shard through placement"

@@ -4,9 +4,9 @@ design = "designs/mfib.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/mfib/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mfib/base/6_final.odb"
-gds = "build/flow/results/asap7/mfib/base/6_final.gds"
+synth = "build/flow_top/results/asap7/mfib/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/mfib/base/6_final.odb"
+gds = "build/flow_top/results/asap7/mfib/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -14,9 +14,9 @@ model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "mfib_shard"
-lef = "build/flow/results/asap7/mfib_shard/base/mfib_shard.lef"
-gds = "build/flow/results/asap7/mfib_shard/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/mfib_shard/base/mfib_shard_slow.lib", fast = "build/flow/results/asap7/mfib_shard/base/mfib_shard_fast.lib" }
+lef = "build/flow_top/shard/mfib_shard.lef"
+gds = "build/flow/mfib_shard/results/asap7/mfib_shard/base/6_final.gds"
+lib = { slow = "build/flow_top/shard/mfib_shard_slow.lib", fast = "build/flow_top/shard/mfib_shard_fast.lib" }
 
 [[mode]]
 name = "func"

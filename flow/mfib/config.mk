@@ -1,0 +1,68 @@
+# ORFS design configuration of mfib
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+TOP_DIR := $(COMMON_DIR)/../mfib
+
+export DESIGN_NAME = mfib
+export DESIGN_NICKNAME = mfib
+
+# Sources
+# Every RTL file but the shard's, which comes from its Liberty view as a black
+# box and whose SRAM wrapper names a macro that the top has no view of.
+TOP_SHARD_FILES = mfib_shard mfib_shard_queue mfib_shard_access mfib_way mfib_select \
+	mfib_secded_encode mfib_secded_decode mfib_sram
+export VERILOG_FILES = $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(addsuffix .sv,$(TOP_SHARD_FILES))), \
+	$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FLOW_SDC = $(PROJECT_DIR)/constraints/mfib.sdc
+export SDC_FILE = $(FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 900
+
+# Every module keeps its name, small ones too, since the fences find their
+# cells by module.
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Shard views
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/mfib_shard.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/mfib_shard_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/mfib_shard_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/mfib_shard_fast.lib
+
+# Outline
+# The width is the west strip, two shard columns and a spine of 30 um, and the
+# height is 1.25 times the width. Four shard rows and three channels stand in
+# the middle, and what is left of the height goes to equal bands at the north
+# and south ends. Channels and bands are multiples of 2.16 um, which is on both
+# the 0.27 um cell rows and the 0.048 um M4 tracks of the shard pins.
+export TOP_STRIP = 19.98
+export TOP_CHANNEL = 10.8
+TOP_SHARD_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TOP_VIEWS)/mfib_shard.lef)
+export DIE_AREA := $(shell echo $(TOP_SHARD_SIZE) | awk '{ \
+	rows = 4 * $$2 + 3 * $(TOP_CHANNEL); \
+	band = int((1.25 * ($(TOP_STRIP) + 30 + 2 * $$1) - rows) / 2 / 2.16) * 2.16; \
+	height = rows + 2 * band; \
+	printf "0 0 %.3f %.3f", int(height / 1.25 / 0.054 + 0.5) * 0.054, height}')
+export CORE_AREA := $(DIE_AREA)
+
+# Floorplan
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_post.tcl
+
+# Placement
+# The port registers sit at their pins, so the ports need no buffers of their own.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.70
+# The top stitches eight chains, one through each shard, in place of the
+# shard's single chain and its checks of SRAM supply vias.
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
+# Repair puts buffers on the straight line of a net, often over a shard, from
+# where the nearest row can be 67 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
+# The placement improver swaps cells across fence borders (DPL-0008).
+export ENABLE_DPO = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

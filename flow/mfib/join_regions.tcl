@@ -1,0 +1,23 @@
+# Cells that repair added or resized since the floorplan join the fence they
+# stand in, since resizing drops a cell from its fence
+set block [ord::get_db_block]
+set joined 0
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+}
+puts "join_regions.tcl: $joined cells joined a fence"

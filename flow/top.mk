@@ -1,0 +1,88 @@
+# Flow of the top mfib, with the eight shards as hardened blocks
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_BUILD ?= $(abspath $(TOP_FLOW_DIR)/../build/flow_top)
+TOP_VIEWS = $(TOP_BUILD)/shard
+TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+TOP_LIB_DIR = $(TOP_FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Shard database
+# The views follow the shard's latest database: placed until the shard is
+# routed, then SHARD_STAGE=6_final.
+SHARD_STAGE ?= 3_place
+SHARD_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/base)
+SHARD_ODB = $(SHARD_RESULTS)/$(SHARD_STAGE).odb
+
+# Liberty of one corner (SS or FF): every Vt of the kit, and the SRAM
+top_corner_libs = $(foreach vt,LVT RVT SLVT, \
+	$(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(TOP_LIB_DIR)/fakeram_256x128.lib
+
+# Shard views
+# The shard's constraints are read without the ports' drivers, because
+# write_timing_model would count the clock driver into every arc. Each corner
+# is written in a session of its own, since with both loaded the fast view
+# gets the slow clock-to-output.
+$(TOP_VIEWS)/mfib_shard.sdc: $(SHARD_ODB)
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(SHARD_RESULTS)/$(SHARD_STAGE).sdc > $@
+
+$(TOP_VIEWS)/mfib_shard_slow.lib $(TOP_VIEWS)/mfib_shard.lef &: $(TOP_VIEWS)/mfib_shard.sdc
+	VIEW_CORNER=slow VIEW_LIBS="$(call top_corner_libs,SS)" VIEW_DIR=$(TOP_VIEWS) \
+	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/slow.log 2>&1
+
+$(TOP_VIEWS)/mfib_shard_fast.lib: $(TOP_VIEWS)/mfib_shard.sdc
+	VIEW_CORNER=fast VIEW_LIBS="$(call top_corner_libs,FF)" VIEW_DIR=$(TOP_VIEWS) \
+	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/fast.log 2>&1
+
+TOP_SHARD_VIEWS = $(TOP_VIEWS)/mfib_shard.lef $(TOP_VIEWS)/mfib_shard_slow.lib $(TOP_VIEWS)/mfib_shard_fast.lib
+
+# ORFS run of the top
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_TOP = $(MAKE) -C $(TOP_FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW_DIR)/mfib/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	TOP_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-views top-synth top-floorplan top-place top-image top-clean top-clean-views
+
+top-views: $(TOP_SHARD_VIEWS)
+
+top-synth: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) synth
+
+top-floorplan: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) floorplan
+
+top-place: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) place
+
+# A single stage from its saved input, for example make top-do-3_3_place_gp
+top-do-%: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) do-$*
+
+# Picture of the placed top
+top-image: $(TOP_BUILD)/results/asap7/mfib/base/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_placed.png \
+	openroad -no_init -exit $(TOP_FLOW_DIR)/mfib/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
+
+top-clean-views:
+	rm -rf $(TOP_VIEWS)
+
+.PHONY: top-synth-netlist
+top-synth-netlist:
+	@echo $(TOP_BUILD)/results/asap7/mfib/base/1_2_yosys.v
