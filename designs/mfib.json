@@ -14,6 +14,7 @@
     "rtl/mfib_sync.sv",
     "rtl/mfib_reset_stage.sv",
     "rtl/mfib_reset.sv",
+    "rtl/mfib_tag_partial.sv",
     "rtl/mfib_port.sv",
     "rtl/mfib_hash.sv",
     "rtl/mfib_config.sv",

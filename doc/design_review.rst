@@ -142,8 +142,10 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        buffer head reached the lane registers at about -1,000 ps after
        placement.
      - serious
-     - The grant uses shard tags computed as the request enters the buffer,
-       for all 16 rotations, so that a seed change only picks another. The
+     - The grant uses shard tags whose seed-free parts, for all 16
+       rotations, are computed from the request pins into the port register
+       and picked for the seed in force as the request enters the buffer, so
+       that a seed change only picks again. The
        lanes carry the seed in force at issue instead of the bucket, and the
        shard hashes the bucket after dequeue into an access register one
        cycle before the SRAMs. Results reach the reorder buffer by issue plus

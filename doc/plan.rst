@@ -29,7 +29,7 @@ Unit                         Content
 ``mfib_port`` (4)            port register and ``ready`` (strip), four-entry
                              holding buffer (spine)
 ``mfib_config``              configuration decode, staging and seed registers
-``mfib_hash`` (4)            key rotation and seeded CRC-16
+``mfib_hash`` (4)            shard tags of the buffer entries, per seed
 ``mfib_request_xbar``        credit copies, round-robin grant, issue lanes
 ``mfib_result_xbar``         result register per shard
 ``mfib_rob`` (4)             20-slot reorder buffer, release and output register
@@ -216,9 +216,9 @@ release register to output register (405 ps out)    under 450 ps
 
 The SRAM read and correction is the tightest stage of the shard, so the way
 slice sits in the channel beside its macro. The full CRC does not fit beside
-the grant, so only the three shard bits are taken as a request enters the
-holding buffer (for all 16 rotations, so that a seed change only picks
-another), and the bucket is hashed in the shard after dequeue from the key and
+the grant, so only the three shard bits are computed, from the request pins
+into the port register for all 16 rotations, and picked for the seed in force
+as the request enters the holding buffer (a seed change only picks again), and the bucket is hashed in the shard after dequeue from the key and
 the seed that the lanes carry. Port budgets count from the mean clock arrival
 at the port registers, so the top's insertion delay is not charged to them.
 The port registers of the strip sit on one branch of the tree within 30 ps

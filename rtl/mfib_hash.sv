@@ -2,11 +2,11 @@
 // CRC-16 (0x1021)
 //
 // The CRC is linear, so crc = L(key rotated by seed[3:0]) ^ S(seed). The shard bits
-// decide the grant and have the least time, so we compute their L part as a request
-// enters the holding buffer, for all 16 rotations, and keep a shard tag per buffer
-// entry for the seed in force. When a seed beat issues, every tag is picked again
-// for the new seed. The shard computes the bucket from the key and the seed that
-// the lanes carry.
+// decide the grant and have the least time, so the port register takes their L part
+// for all 16 rotations (mfib_tag_partial), and as a request enters the holding
+// buffer we keep a shard tag per entry for the seed in force. When a seed beat
+// issues, every tag is picked again for the new seed. The shard computes the bucket
+// from the key and the seed that the lanes carry.
 //
 // An entry written in the cycle in which a seed beat issues has no time left for the
 // late choice of seed, so it gets a second tag for the new seed and a bit that picks
@@ -15,9 +15,6 @@ module mfib_hash (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-
-    input  logic [75:0] entry_key,
-    output logic [47:0] entry_shards,
 
     input  logic        push,
     input  logic [3:0]  write_select,
@@ -53,17 +50,6 @@ module mfib_hash (
         return state[index];
     endfunction
 
-    // Key bits of a CRC bit for a given rotation, since rot[i] = key[(i - r) mod 76]
-    function automatic logic [75:0] rotated_term(logic [3:0] index, logic [3:0] amount);
-        logic [91:0] term;
-        logic [75:0] mask;
-        term = crc_term(index);
-        for (int k = 0; k < 76; k++) begin
-            mask[k] = term[(k + int'(amount)) % 76];
-        end
-        return mask;
-    endfunction
-
     // Shard of a precomputed entry for a one-hot rotation and the seed part
     function automatic logic [2:0] pick(logic [47:0] shards, logic [15:0] rotation, logic [2:0] seed_shard);
         logic [2:0] linear;
@@ -85,14 +71,6 @@ module mfib_hash (
     logic [2:0]       push_tag;
     logic [2:0]       push_seed_tag;
     logic [3:0][2:0]  head_tag;
-
-    // Shard bits without the seed, for rotations 0 to 15
-    for (genvar r = 0; r < 16; r++) begin : g_rotation
-        for (genvar j = 0; j < 3; j++) begin : g_bit
-            localparam logic [75:0] MASK = rotated_term(4'(j), 4'(r));
-            assign entry_shards[3 * r + j] = ^(entry_key & MASK);
-        end
-    end
 
     // Seed part of the shard bits and seed[3:0] one-hot, for the seed beat at the head
     for (genvar j = 0; j < 3; j++) begin : g_seed_shard

@@ -1,9 +1,11 @@
 // Request port of one pipe: port register, ready and the holding buffer
 //
 // The port register and ready sit in the west strip, and the four-entry holding
-// buffer sits in the spine, a wire cycle away. Ready is computed from the buffer
-// occupancy and port register of the current cycle, which leaves room for the one
-// beat that can still arrive after ready falls, so the buffer never overflows.
+// buffer sits in the spine, a wire cycle away. The port register also takes the
+// seed-free shard bits of the request key for all rotations, so the crossing only
+// picks a tag. Ready is computed from the buffer occupancy and port register of
+// the current cycle, which leaves room for the one beat that can still arrive
+// after ready falls, so the buffer never overflows.
 module mfib_port #(
     parameter int WIDTH = 87
 ) (
@@ -20,6 +22,7 @@ module mfib_port #(
 
     output logic             beat_valid,
     output logic [87:0]      beat_data,
+    output logic [47:0]      beat_shards,
 
     input  logic             push,
     input  logic [WIDTH-1:0] push_entry,
@@ -31,6 +34,7 @@ module mfib_port #(
 );
 
     logic             accept;
+    logic [47:0]      shards;
     logic             room;
     logic [3:0]       filled;
     logic [WIDTH-1:0] entry [4];
@@ -46,8 +50,14 @@ module mfib_port #(
         end
     end
 
+    mfib_tag_partial u_tag_partial (
+        .key    (req_data[75:0]),
+        .shards (shards)
+    );
+
     always_ff @(posedge clk) begin
         beat_data <= req_data;
+        beat_shards <= shards;
     end
 
     // Ready, from h + r + a <= 3
