@@ -30,11 +30,11 @@ proc port_names {block base} {
 }
 
 # Pin order, south to north
-# The results and lane 0 lie south of clk and lanes 1 to 3 north of it, each
-# bus with its bits ascending northward. scan_in and scan_out take the two
+# The results, the lane seed and lane 0 lie south of clk and lanes 1 to 3
+# north of it, each bus with its bits ascending northward. scan_in and scan_out take the two
 # ends of the edge, where the stitched chain starts and ends.
 set below {}
-foreach base {scan_in result_valid result_pipe result_slot result_data init_done lane_valid lane0_data} {
+foreach base {scan_in result_valid result_pipe result_slot result_data init_done lane_valid lane_seed lane0_data} {
     lappend below {*}[port_names $block $base]
 }
 set above {}
