@@ -8,7 +8,8 @@ TOP_LIB_DIR = $(TOP_FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Shard database
 # The views follow the shard's latest database: placed until the shard is
-# routed, then SHARD_STAGE=6_final.
+# routed, then SHARD_STAGE=6_final. While the shard flow rewrites its
+# database, the views already built stand.
 SHARD_STAGE ?= 3_place
 SHARD_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/base)
 SHARD_ODB = $(SHARD_RESULTS)/$(SHARD_STAGE).odb
@@ -27,7 +28,7 @@ top_corner_libs = $(foreach vt,LVT RVT SLVT, \
 # write_timing_model would count the clock driver into every arc. Each corner
 # is written in a session of its own, since with both loaded the fast view
 # gets the slow clock-to-output.
-$(TOP_VIEWS)/mfib_shard.sdc: $(SHARD_ODB)
+$(TOP_VIEWS)/mfib_shard.sdc: $(wildcard $(SHARD_ODB))
 	mkdir -p $(TOP_VIEWS)
 	grep -v '^set_driving_cell' $(SHARD_RESULTS)/$(SHARD_STAGE).sdc > $@
 
@@ -43,7 +44,14 @@ $(TOP_VIEWS)/mfib_shard_fast.lib: $(TOP_VIEWS)/mfib_shard.sdc
 	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
 		> $(TOP_VIEWS)/fast.log 2>&1
 
-TOP_SHARD_VIEWS = $(TOP_VIEWS)/mfib_shard.lef $(TOP_VIEWS)/mfib_shard_slow.lib $(TOP_VIEWS)/mfib_shard_fast.lib
+$(TOP_VIEWS)/mfib_shard_typical.lib: $(TOP_VIEWS)/mfib_shard.sdc
+	VIEW_CORNER=typical VIEW_LIBS="$(call top_corner_libs,TT)" VIEW_DIR=$(TOP_VIEWS) \
+	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/typical.log 2>&1
+
+TOP_SHARD_VIEWS = $(TOP_VIEWS)/mfib_shard.lef $(TOP_VIEWS)/mfib_shard_slow.lib \
+	$(TOP_VIEWS)/mfib_shard_typical.lib $(TOP_VIEWS)/mfib_shard_fast.lib
 
 # ORFS run of the top
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.

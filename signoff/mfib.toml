@@ -3,10 +3,15 @@ include = "signoff/mfib.limits.toml"
 design = "designs/mfib.json"
 patience = 4
 
+# Build folders, for runs on another build: -D top_build=... -D shard_build=...
+[vars]
+top_build = "build/flow_top"
+shard_build = "build/flow/mfib_shard"
+
 [files]
-synth = "build/flow_top/results/asap7/mfib/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/mfib/base/6_final.odb"
-gds = "build/flow_top/results/asap7/mfib/base/6_final.gds"
+synth = "$top_build/results/asap7/mfib/base/1_2_yosys.v"
+odb = "$top_build/results/asap7/mfib/base/6_final.odb"
+gds = "$top_build/results/asap7/mfib/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -14,9 +19,9 @@ model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "mfib_shard"
-lef = "build/flow_top/shard/mfib_shard.lef"
-gds = "build/flow/mfib_shard/results/asap7/mfib_shard/base/6_final.gds"
-lib = { slow = "build/flow_top/shard/mfib_shard_slow.lib", fast = "build/flow_top/shard/mfib_shard_fast.lib" }
+lef = "$top_build/shard/mfib_shard.lef"
+gds = "$shard_build/results/asap7/mfib_shard/base/6_final.gds"
+lib = { slow = "$top_build/shard/mfib_shard_slow.lib", typical = "$top_build/shard/mfib_shard_typical.lib", fast = "$top_build/shard/mfib_shard_fast.lib" }
 
 [[mode]]
 name = "func"
