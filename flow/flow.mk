@@ -36,6 +36,17 @@ shard-route:
 shard-final:
 	$(ORFS_SHARD) finish
 
+# Timing ECO on the routed shard
+# eco.tcl repairs the base variant's final database and writes the fill
+# stage of the variant eco, from which the flow's own final report and GDS
+# steps write eco/6_final.*.
+ORFS_SHARD_ECO = $(ORFS_SHARD) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
+
+.PHONY: shard-eco
+shard-eco: shard-final
+	$(ORFS_SHARD_ECO) RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_SHARD_ECO) do-6_report do-gds
+
 # A single stage can be rerun from its saved input, for example
 # make shard-do-3_3_place_gp
 shard-do-%:

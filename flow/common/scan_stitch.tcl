@@ -67,22 +67,41 @@ foreach flop $flops {
     }
 }
 
-# scan_out leaves its tie cell for the last flop
+# scan_out behind a port buffer
+# buffer_ports skips scan_out while its tie cell drives it, so the chain end
+# gets a buffer of its own at the port. The tie cell goes in either case.
 set scan_out [$block findBTerm scan_out]
-set buffer [port_buffer [$scan_out getNet]]
-if {$buffer ne "NULL"} {
-    set end [$buffer findITerm A]
-} else {
-    set end $scan_out
+set port_net [$scan_out getNet]
+set buffer [port_buffer $port_net]
+if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer]
+    foreach iterm [$port_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$core xMax] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
 }
+set end [$buffer findITerm A]
 set tie_net [$end getNet]
 $end disconnect
 $end connect $previous
-if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
+foreach net [list $tie_net $port_net] {
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    if {![llength [$net getBTerms]] && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
     }
 }
 puts "scan_stitch.tcl: one chain of [llength $flops] flops in $bands bands"

@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pitch is an eighth of the SRAM pair width (45.44 um), so every way
+# slice channel has a strap pair near each end of its rows. At a 5.4 um
+# pitch some channels had a single pair in the middle, and clock buffers at
+# the row ends dropped 6 mV through 4 um of M1 and M2 rail.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.68 -offset 2.88
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
