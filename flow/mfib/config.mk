@@ -53,13 +53,16 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_post.tcl
 # The port registers sit at their pins, so the ports need no buffers of their own.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.70
+# The routability mode inflates the cells of the fences and then diverged
+# (GPL-0307), so congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The top stitches eight chains, one through each shard, in place of the
 # shard's single chain and its checks of SRAM supply vias.
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
 # Repair puts buffers on the straight line of a net, often over a shard, from
-# where the nearest row can be 67 um away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
+# where the nearest row can be 67 um away (limits in um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 70}
 # The placement improver swaps cells across fence borders (DPL-0008).
 export ENABLE_DPO = 0
 

@@ -21,21 +21,12 @@ proc fence {block name boxes insts} {
 }
 
 # Port logic
-# The registers that take a request input or drive a port, and the gates
-# between the inputs and those registers (accept and ready), stay in the west
-# strip, in a pocket at each group of pins with 5 um to spare at either end.
-set port_inputs [get_ports {rst_n req*_valid req*_data[*]}]
-set port_outputs [get_ports {req*_ready res*_valid res*_data[*]}]
-set port_logic {}
-foreach cell [concat [get_fanout -from $port_inputs -only_cells -flat] \
-        [get_cells -of_objects [get_fanin -to $port_outputs -startpoints_only -flat]]] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL"} {
-        dict set port_logic [$inst getName] $inst
-    }
-}
-
-set pin_heights {}
+# Each group of pins on the west edge gets a pocket of the strip, 5 um longer
+# than the group at both ends. A fence of its own for each pocket holds the
+# registers that take the group's inputs or drive its outputs, and the gates
+# between them and the pins (accept and ready), so that each register stays
+# with its own pins.
+set west_pins {}
 foreach bterm [$block getBTerms] {
     set bpins [$bterm getBPins]
     if {[$bterm getSigType] ne "SIGNAL" || ![llength $bpins]} {
@@ -43,25 +34,57 @@ foreach bterm [$block getBTerms] {
     }
     set box [[lindex $bpins 0] getBBox]
     if {[$box xMin] == [$die xMin]} {
-        lappend pin_heights [$box yMin]
+        lappend west_pins [list [$box yMin] $bterm]
     }
 }
-set pin_heights [lsort -integer $pin_heights]
+set west_pins [lsort -integer -index 0 $west_pins]
 set margin [ord::microns_to_dbu 5.0]
-set pockets [list [list [lindex $pin_heights 0] [lindex $pin_heights 0]]]
-foreach y [lrange $pin_heights 1 end] {
-    if {$y - [lindex $pockets end 1] > 2 * $margin} {
-        lappend pockets [list $y $y]
+set groups [list [list [lindex $west_pins 0]]]
+foreach pin [lrange $west_pins 1 end] {
+    if {[lindex $pin 0] - [lindex $groups end end 0] > 2 * $margin} {
+        lappend groups [list $pin]
     } else {
-        lset pockets end 1 $y
+        lset groups end [concat [lindex $groups end] [list $pin]]
     }
 }
+
 set strip_east [expr {[$die xMin] + [ord::microns_to_dbu $::env(TOP_STRIP)] - $halo}]
-set pocket_boxes [lmap pocket $pockets {
-    list [$die xMin] [expr {[lindex $pocket 0] - $margin}] $strip_east [expr {[lindex $pocket 1] + $margin}]
-}]
-fence $block west_strip $pocket_boxes [dict values $port_logic]
-puts "regions.tcl: [dict size $port_logic] port cells in [llength $pockets] pockets of the west strip"
+set port_logic {}
+set pocket 0
+foreach group $groups {
+    set inputs {}
+    set outputs {}
+    foreach pin $group {
+        set bterm [lindex $pin 1]
+        set port [get_ports [$bterm getName]]
+        if {[$bterm getName] eq "clk"} {
+            continue
+        } elseif {[$bterm getIoType] eq "INPUT"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set cells [concat [get_fanout -from $inputs -only_cells -flat] \
+        [get_cells -of_objects [get_fanin -to $outputs -startpoints_only -flat]]]
+    foreach cell [get_fanin -to $outputs -only_cells -flat -levels 3] {
+        if {![regexp {^(ICG|DFF|SDF)} [get_property $cell ref_name]]} {
+            lappend cells $cell
+        }
+    }
+    set insts {}
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && ![dict exists $port_logic [$inst getName]]} {
+            dict set port_logic [$inst getName] $inst
+            lappend insts $inst
+        }
+    }
+    set box [list [$die xMin] [expr {[lindex $group 0 0] - $margin}] $strip_east [expr {[lindex $group end 0] + $margin}]]
+    fence $block west_strip_$pocket [list $box] $insts
+    puts "regions.tcl: [llength $insts] port cells in pocket $pocket of the west strip"
+    incr pocket
+}
 
 # Spine
 # The spine is cut into three fences. The holding buffers, hash units and the
