@@ -10,32 +10,62 @@ over eight placements of the partition `mfib_shard`.
 
 ![The routed shard partition: eight SRAMs in mirrored pairs along the south edge, way slices in the channels between them, queue and select logic in the north-east band next to the pin edge](runs/shard_route1/routing.png)
 
-**Status.** The design is not signed off. The full-size RTL passes its bench
-in sign-off at both levels. The shard has been routed to GDS and through a
-full `signoff` run, which failed on setup (-25 ps), clock-pin slew, one slew,
-the scan output buffer and IR drop (see `signoff/pending`). The top is being
-taken through placement. The RTL is not yet frozen.
+**Status.** The design is not signed off, and the RTL is not yet frozen. The
+full-size RTL passes its bench, coverage and mutants in sign-off. The shard
+has been routed to GDS and through a full `signoff` run (22 checks passed;
+setup -25 ps, clock-pin slew, one slew, the scan output buffer and IR drop
+open), and placed again after the bucket hash moved into it (+28 ps). The top
+is placed on the designed floorplan at -80 ps, short across the shard
+boundary on the lane broadcast; it is not yet routed. Every open item stands
+in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Uniform lookups per cycle | at least 3.99 | 3.9995 | bench `workload`, 9c081da |
-| Hot-shard lookups per cycle | at least 0.99 | 1.000 | bench `hot_shard`, 9c081da |
-| Shard setup slack at SS, 900 ps | at least 0 | -25.1 ps routed (+26.1 ps placed) | shard_route1 (shard_place1), 29253a6 |
-| Shard hold slack at FF | at least 0 | -0.6 ps | shard_route1, 29253a6 |
+| Uniform lookups per cycle | at least 3.99 | 3.9995 | bench `workload`, 7784f38 |
+| Hot-shard lookups per cycle | at least 0.99 | 1.000 | bench `hot_shard`, 7784f38 |
+| Coverage (lines, branches) | at least 90% | 100%, 100% | `make test` (coverage), 7784f38 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
+| Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
+| Top placed setup at SS, 900 ps | within 45 ps | -79.9 ps (not met) | top_place1, 3203337 |
+| Shard routed setup at SS | at least 0 | -25.1 ps | shard_route1, 29253a6 |
+| Shard hold at FF | at least 0 | -0.6 ps | shard_route1, 29253a6 |
 | Shard clock-pin slew at TT | at most 60 ps | 87.7 ps | shard_route1, 29253a6 |
 | Shard static IR drop | at most 0.5% (its share of 2.5%) | 0.89% | shard_route1, 29253a6 |
-| Shard starting utilization | 52% | 51.6% placed | shard_place1, 29253a6 |
-| Shard DRC, LVS, routing | clean | clean | shard_route1, 29253a6 |
-| Shard SLVT share | at most 28% of cells | under 1% | shard_place1, 29253a6 |
-| Coverage (lines, branches) | at least 90% | 100%, 100% | shard_route1, 29253a6 |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 85% | shard_route1, 29253a6 |
-| Top placed setup at SS | within 45 ps of 900 ps | not yet measured | |
-| Top IR drop, outline, channels | 2.0%, 1.25:1, 12 um | not yet measured | |
+| Shard DRC, LVS, routing, equivalence | clean | clean | shard_route1, 29253a6 |
+| Shard starting utilization | 52% | 51.6% | shard_place1, 29253a6 |
+| Top outline | 1.25:1, long side west | 468.3 x 585.4 um (1.250) | top_place1, 3203337 |
+| Channels between partitions | at most 12 um | 10.8 um | top_place1, 3203337 |
+| Routing layers | shard M1-M6, top M1-M7 | as set, checked on the placed databases | top_place1, shard_place2 |
+| SLVT share | at most 28% of cells | under 1% (shard) | shard_place1, 29253a6 |
+| Cells | about 200,000 | 174,000 synthesized (8 x 16,880 + 39,400) | shard_place2, top_place1 |
+| Top IR drop (2.0% share), hold at FF, port skew | as specified | not yet measured (top not routed) | |
 
 Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates. The runs and their records are in `runs/`.
+
+## Known weaknesses
+
+- The lane broadcast across the shard boundary is about 80 ps short in the
+  placed top (run top_place1). The fix is structural and not yet made.
+- The top's own logic is about 39,400 cells against the plan's 19,000, most
+  of it in the reorder buffers' write multiplexers. It is under the size
+  limit of 1.5 times the planned 38,000.
+- Seeds whose low four bits are 1 or 2 rotate the key too little to spread
+  keys that collide under another seed (12 colliding keys reached only 4 and
+  9 buckets in the bench's model, against 11 or 12 from 3 upward).
+- The credit rule keeps a shard queue at seven entries at most, so its
+  eighth entry is never used.
+- The decoder's outcome for a syndrome above 110 with odd parity needs three
+  bit errors, which the two flips of a write cannot inject, so no bench run
+  reaches it.
+- Mutant survivors of the last run: `occupancy[0]` stuck at 1 in the queue's
+  refill test and `distance < 4` stuck at 1 in its gate window (both change no
+  output, by reasoning, not by proof), and one stored tag bit of a pipe-3
+  buffer entry stuck at 1 in `mfib_hash`.
+- The RTL assertions start at the first reset through a flag with an initial
+  value, which only simulation uses.
 
 ## Using the repository
 
