@@ -4,8 +4,8 @@ design = "designs/mfib_shard.json"
 
 [files]
 synth = "build/flow/mfib_shard/results/asap7/mfib_shard/base/1_2_yosys.v"
-odb = "build/flow/mfib_shard/results/asap7/mfib_shard/eco/6_final.odb"
-gds = "build/flow/mfib_shard/results/asap7/mfib_shard/eco/6_final.gds"
+odb = "build/flow/mfib_shard/results/asap7/mfib_shard/base/6_final.odb"
+gds = "build/flow/mfib_shard/results/asap7/mfib_shard/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,15 @@
+name,figure,value
+mfib_shard,bench_hot_shard_lookups_per_cycle,1
+mfib_shard,bench_uniform_lookups_per_cycle,3.9995
+mfib_shard,cell_area_um2,3027.87
+mfib_shard,core_area_um2,26572.9
+mfib_shard,die_area_um2,28037.2
+mfib_shard,excepted_endpoints,0
+mfib_shard,exceptions,2
+mfib_shard,hold_slack_ns,0.006013
+mfib_shard,period_ns,0.9
+mfib_shard,power_mw,57.5079
+mfib_shard,setup_slack_ns,0.027476
+mfib_shard,synth_cells,16872
+mfib_shard,timed_endpoints,12248
+mfib_shard,wire_length_um,200909

@@ -8,16 +8,14 @@ returns one 28-bit result per lookup exactly 20 cycles after issue. It is
 hardened on ASAP7 at 1.11 GHz (900 ps at SS, 0.63 V, 100 C) as the top `mfib`
 over eight placements of the partition `mfib_shard`.
 
-![The routed shard partition: eight SRAMs in mirrored pairs along the south edge, way slices in the channels between them, queue and select logic in the north-east band next to the pin edge](runs/shard_route1/routing.png)
+![The routed shard partition: eight SRAMs in mirrored pairs along the south edge, way slices in the channels between them, queue and select logic in the north-east band next to the pin edge](runs/shard_route2/routing.png)
 
 **Status.** The design is not signed off, and the RTL is not yet frozen. The
 full-size RTL passes its bench, coverage and mutants in sign-off. The shard
-has been routed to GDS and through a full `signoff` run (22 checks passed;
-setup -25 ps, clock-pin slew, one slew, the scan output buffer and IR drop
-open), and placed again after the bucket hash moved into it (+28 ps). The top
-is placed on the designed floorplan at -80 ps, short across the shard
-boundary on the lane broadcast; it is not yet routed. Every open item stands
-in `signoff/pending`.
+partition has been routed to GDS, and its own `signoff` run gives SIGNOFF
+PASS (run shard_route2, recorded in `runs/signoff.csv`). The top is placed on the designed floorplan at
+-80 ps, short across the shard boundary on the lane broadcast, and is not yet
+routed. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,11 +27,12 @@ in `signoff/pending`.
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
 | Top placed setup at SS, 900 ps | within 45 ps | -79.9 ps (not met) | top_place1, 3203337 |
-| Shard routed setup at SS | at least 0 | -25.1 ps | shard_route1, 29253a6 |
-| Shard hold at FF | at least 0 | -0.6 ps | shard_route1, 29253a6 |
-| Shard clock-pin slew at TT | at most 60 ps | 87.7 ps | shard_route1, 29253a6 |
-| Shard static IR drop | at most 0.5% (its share of 2.5%) | 0.89% | shard_route1, 29253a6 |
-| Shard DRC, LVS, routing, equivalence | clean | clean | shard_route1, 29253a6 |
+| Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
+| Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
+| Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
+| Shard static IR drop | at most 0.5% (its share of 2.5%) | 0.30% | shard_route2, a280d30 |
+| Shard DRC, LVS, routing, equivalence | clean | clean | shard_route2, a280d30 |
+| Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps | shard_route2, a280d30 |
 | Shard starting utilization | 52% | 51.6% | shard_place1, 29253a6 |
 | Top outline | 1.25:1, long side west | 468.3 x 585.4 um (1.250) | top_place1, 3203337 |
 | Channels between partitions | at most 12 um | 10.8 um | top_place1, 3203337 |
