@@ -7,11 +7,11 @@ TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_LIB_DIR = $(TOP_FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Shard database
-# The views follow the shard's latest database: placed until the shard is
-# routed, then SHARD_STAGE=6_final. While the shard flow rewrites its
-# database, the views already built stand.
-SHARD_STAGE ?= 3_place
+# The views follow the shard's latest database, routed where there is one and
+# placed before. While the shard flow rewrites its database, the views already
+# built stand.
 SHARD_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/base)
+SHARD_STAGE ?= $(if $(wildcard $(SHARD_RESULTS)/6_final.odb),6_final,3_place)
 SHARD_ODB = $(SHARD_RESULTS)/$(SHARD_STAGE).odb
 
 # Liberty of one corner (SS or FF): every Vt of the kit, and the SRAM

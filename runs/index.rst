@@ -16,6 +16,7 @@ shard_route1     shard     29253a6  GDS        -25.1    -492     -0.6  0        
 shard_place2     shard     7784f38  placement  +28.3    0        n/a   n/a      n/a / 16,880 cells synthesized
 shard_route2     shard     a280d30  GDS        +27.5    0        +6.0  0        0 / 3,028 (signoff, 54.1%)
 top_place1       top       3203337  placement  -79.9    -1,356   n/a   n/a      n/a / 84% with the shards
+top_place2       top       (this)   placement  +9.9     0        -8.4  n/a      n/a / 6,135 (84% with the shards)
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`. The commit of top_place2 is the one that adds its record.

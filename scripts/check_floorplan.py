@@ -28,7 +28,7 @@ def um(value):
     return value / dbu
 def source(net):
     # follow buffers back to the port that drives the net
-    for _ in range(32):
+    for _ in range(256):
         if net is None:
             return "-"
         if net.getBTerms():

@@ -13,7 +13,8 @@ TOP_SHARD_FILES = mfib_shard mfib_shard_queue mfib_shard_access mfib_way mfib_se
 	mfib_secded_encode mfib_secded_decode mfib_sram
 export VERILOG_FILES = $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(addsuffix .sv,$(TOP_SHARD_FILES))), \
 	$(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export FLOW_SDC = $(PROJECT_DIR)/constraints/mfib.sdc
+export TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export FLOW_SDC = $(TOP_DIR)/flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 900
 
@@ -65,6 +66,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 70}
 # The placement improver swaps cells across fence borders (DPL-0008).
 export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair_legal.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

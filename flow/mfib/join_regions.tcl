@@ -1,5 +1,7 @@
-# Cells that repair added or resized since the floorplan join the fence they
-# stand in, since resizing drops a cell from its fence
+# New and resized cells join the fence they stand in
+
+# Resizing drops a cell from its fence, and repair buffers start in none, so
+# without this the legaliser would move them out of the fences.
 set block [ord::get_db_block]
 set joined 0
 foreach region [$block getRegions] {

@@ -80,8 +80,8 @@ place_run [concat [pipe_names $block 1] clk rst_n [pipe_names $block 2]] M4 $wes
 place_run [pipe_names $block 3] M4 $west $third $pitch
 
 # South edge
-# The scan pins sit at the foot of the spine, the only part of the south edge
-# that no shard covers, one um apart on M5.
+# The scan pins sit at the foot of the spine, below the logic they serve,
+# 0.96 um apart on M5.
 set spine_west [lindex [lsort -integer -index 2 $west_rows] end 2]
 set spine_east [$die xMax]
 foreach inst [$block getInsts] {

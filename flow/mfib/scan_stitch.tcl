@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Flops from south to north
+# Scan flops
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {

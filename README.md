@@ -14,7 +14,7 @@ over eight placements of the partition `mfib_shard`.
 full-size RTL passes its bench, coverage and mutants in sign-off. The shard
 partition has been routed to GDS, and its own `signoff` run gives SIGNOFF
 PASS (run shard_route2, recorded in `runs/signoff.csv`). The top is placed on the designed floorplan at
--80 ps, short across the shard boundary on the lane broadcast, and is not yet
++9.9 ps setup at SS (run top_place2) and is not yet through its clock tree or
 routed. Every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -26,7 +26,8 @@ routed. Every open item stands in `signoff/pending`.
 | Coverage (lines, branches) | at least 90% | 100%, 100% | `make test` (coverage), 7784f38 |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
-| Top placed setup at SS, 900 ps | within 45 ps | -79.9 ps (not met) | top_place1, 3203337 |
+| Top placed setup at SS, 900 ps | within 45 ps | +9.9 ps | top_place2, the commit adding its record |
+| Top placed hold at FF | at least 0 after the tree | -8.4 ps (ideal clock, not yet repaired) | top_place2 |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
@@ -46,8 +47,9 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Known weaknesses
 
-- The lane broadcast across the shard boundary is about 80 ps short in the
-  placed top (run top_place1). The fix is structural and not yet made.
+- The lane broadcast across the shard boundary has little margin: with the
+  placed shard's views the top missed by 80 ps (run top_place1), and with the
+  routed shard's views it meets by 10 ps (run top_place2).
 - The top's own logic is about 39,400 cells against the plan's 19,000, most
   of it in the reorder buffers' write multiplexers. It is under the size
   limit of 1.5 times the planned 38,000.
