@@ -25,5 +25,27 @@ model:
 bench:
 	signoff run signoff/mfib.toml --only lock,design,bench
 
+# Sign-off of both levels from a clean checkout
+# Both flows run to GDS, then the sign-off command at each level and the
+# project's own checks. Every step runs even after a failure, and the
+# target fails if any of them did.
+SIGNOFF_OUT = build/signoff
+OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing check-clocks check-slvt check-ir-sum
+
+.PHONY: own-checks
+signoff:
+	$(MAKE) shard-final
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/mfib_shard.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard --record || status=1; \
+	signoff run signoff/mfib.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib --record || status=1; \
+	$(MAKE) -k own-checks CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard) \
+		CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 include flow/flow.mk
 include flow/top.mk
+include flow/checks_sim.mk
+include flow/checks_sta.mk
