@@ -2,6 +2,7 @@
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_BUILD ?= $(abspath $(TOP_FLOW_DIR)/../build/flow_top)
+TOP_NUM_CORES ?= 6
 TOP_VIEWS = $(TOP_BUILD)/shard
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_LIB_DIR = $(TOP_FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -60,10 +61,11 @@ ORFS_TOP = $(MAKE) -C $(TOP_FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW_DIR)/mfib/config.mk \
 	WORK_HOME=$(TOP_BUILD) \
 	TOP_VIEWS=$(TOP_VIEWS) \
-	NUM_CORES=6 \
+	SHARD_GDS=$(SHARD_RESULTS)/6_final.gds \
+	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-image top-clean top-clean-views
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-image top-route-image top-clean top-clean-views
 
 top-views: $(TOP_SHARD_VIEWS)
 
@@ -76,14 +78,27 @@ top-floorplan: $(TOP_SHARD_VIEWS)
 top-place: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) place
 
+top-cts: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) cts
+
+top-route: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) route
+
+top-final: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) finish
+
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) do-$*
 
-# Picture of the placed top
+# Pictures of the placed and the routed top
 top-image: $(TOP_BUILD)/results/asap7/mfib/base/3_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_placed.png \
-	openroad -no_init -exit $(TOP_FLOW_DIR)/mfib/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_placed.png IMAGE_RESOLUTION=0.25 \
+	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+top-route-image: $(TOP_BUILD)/results/asap7/mfib/base/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_routed.png IMAGE_RESOLUTION=0.25 \
+	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports

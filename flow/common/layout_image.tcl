@@ -1,4 +1,4 @@
-# Picture of a placed database, taken by an offscreen GUI
+# Picture of a placed or routed database, taken by an offscreen GUI
 
 read_db $::env(IMAGE_ODB)
 
@@ -11,6 +11,8 @@ gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Regions" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.1 $::env(IMAGE_FILE)
+    save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}] $::env(IMAGE_FILE)
 } false

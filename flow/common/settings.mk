@@ -42,8 +42,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # Clock tree
-# The tree step's own repair is skipped, because cts_post.tcl must first hang
-# the SRAMs on the tree and set the port budgets against it.
+# The tree step's own repair is skipped, because each level's POST_CTS_TCL must first hang
+# the macros on the tree and set the port budgets against it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl

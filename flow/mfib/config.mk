@@ -71,3 +71,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair_legal.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_pre.tcl
+
+# Clock tree
+# Hold repair keeps 10 ps, for the difference between the flow's parasitics
+# and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+
+# Finishing
+# The shards' layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(SHARD_GDS)

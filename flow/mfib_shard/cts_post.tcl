@@ -2,28 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Ungated clock nets
-# A net qualifies when tree buffers alone lie between it and the clock port,
-# with no clock gate on the way.
-proc ungated {net} {
-    while {![llength [$net getBTerms]]} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            return 0
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
-    return 1
-}
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
 
 # Leaf buffers beside their sinks
 # The tree puts its leaf buffers on H-tree points, and those that fall on the
@@ -65,39 +44,16 @@ foreach net [$block getNets] {
 detailed_placement
 puts "cts_post.tcl: $moved leaf buffers moved to their sinks"
 
-set drivers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || ![ungated $net]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend drivers [list $net $x $y]
-        }
-    }
-}
-if {![llength $drivers]} {
-    error "cts_post.tcl: the clock tree has no ungated buffer"
-}
+set drivers [ungated_drivers $block]
 
 # SRAM clock buffers
 # Each SRAM gets a buffer of its own at its clock pin, fed from the ungated
 # net whose driver lies nearest. Joining the pin straight to a tree net put
 # up to 50 um of wire on a leaf net and gave the SRAM pins 220 ps of slew.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach pin $::sram_clock_pins {
+foreach pin $::macro_clock_pins {
     lassign [$pin getAvgXY] found x y
-    set nearest NULL
-    set best 0
-    foreach driver $drivers {
-        lassign $driver net driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$nearest eq "NULL" || $distance < $best} {
-            set nearest $net
-            set best $distance
-        }
-    }
+    lassign [nearest_driver $drivers $x $y] nearest best
     set sram [$pin getInst]
     set name [string map {/ _ . _ [ _ ] _ \\ {}} [$sram getName]]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
