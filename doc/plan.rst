@@ -171,7 +171,7 @@ Top
 ~~~
 
 The shards stand in two columns of four. The west column is placed R0 and the
-east column MY, so every shard's pin edge faces a central spine about 30 um
+east column MY, so every shard's pin edge faces a central spine about 57 um
 wide that holds the crossbars, credit copies and reorder buffers. The lanes
 run north and south in the spine on vertical layers, and no wide bus crosses
 a shard.
@@ -186,8 +186,18 @@ between rows 3 and 4. A pipe has 120 signals (88 + 2 request, 28 + 1 result,
 plus ``ready``), so the middle channel carries about 240, against about 770
 horizontal tracks on M2, M4 and M6 in 12 um.
 
-The outline is 20 + 205 + 30 + 205 = 460 um wide and 4 x 134 + 3 x 12 = 572 um
-tall, a ratio of 1.24 with the long side west, about 263,000 um2.
+The spine was first sized at 30 um from its cells alone. In the first global
+route of the top it overflowed by 161,940 track crossings, almost all of them
+in the spine near the ends of the issue-cycle fence, where the lanes on their
+way to the outer shards pass the pipes' buses and the results. The spine's
+vertical tracks (M3, M5 and M7) are the only way north and south, since M7
+over a shard can't be reached from the side, so the spine was doubled.
+
+The outline is derived from the shard's LEF in the flow's configuration: a
+20 um strip, two 209.4 um shard columns and the spine make the width, four
+shard rows, three 10.8 um channels and two end bands make the height, at
+1.25:1. With the spine at 60 um before rounding, it comes to 495.9 x 619.9 um
+(about 307,400 um2), and the spine to 57.2 um.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -29,17 +29,21 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/mfib_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/mfib_shard_fast.lib
 
 # Outline
-# The width is the west strip, two shard columns and a spine of 30 um, and the
-# height is 1.25 times the width. Four shard rows and three channels stand in
+# The width is the west strip, two shard columns and the spine, and the
+# height is 1.25 times the width. A spine of 30 um overflowed in global
+# routing (161,940 on M2 to M7, nearly all of it in the spine, where the
+# lanes, the pipes' buses and the results all run north and south), so it
+# is 60 um. Four shard rows and three channels stand in
 # the middle, and what is left of the height goes to equal bands at the north
 # and south ends. Channels and bands are multiples of 2.16 um, which is on both
 # the 0.27 um cell rows and the 0.048 um M4 tracks of the shard pins.
 export TOP_STRIP = 19.98
 export TOP_CHANNEL = 10.8
+export TOP_SPINE = 60
 TOP_SHARD_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TOP_VIEWS)/mfib_shard.lef)
 export DIE_AREA := $(shell echo $(TOP_SHARD_SIZE) | awk '{ \
 	rows = 4 * $$2 + 3 * $(TOP_CHANNEL); \
-	band = int((1.25 * ($(TOP_STRIP) + 30 + 2 * $$1) - rows) / 2 / 2.16) * 2.16; \
+	band = int((1.25 * ($(TOP_STRIP) + $(TOP_SPINE) + 2 * $$1) - rows) / 2 / 2.16) * 2.16; \
 	height = rows + 2 * band; \
 	printf "0 0 %.3f %.3f", int(height / 1.25 / 0.054 + 0.5) * 0.054, height}')
 export CORE_AREA := $(DIE_AREA)
