@@ -241,8 +241,16 @@ Clocking
 There is one clock, ``clk``, in both modes: 900 ps in ``func`` and 10 ns in
 ``shift``. The top's tree starts at the ``clk`` pin at mid-height of the west
 edge. Each shard builds its own tree, with its SRAM clock pins on the
-register tree rather than a separate macro tree, and the top balances the
-shard clock pins using the insertion delay that the shard's views give.
+register tree rather than a separate macro tree. In the top the tree
+builder's H-tree is kept but its leaves are balanced afterwards: late leaves
+move to earlier tree nets, the far north-west corner of the strip gets a
+chain of its own from the clock pin, and early leaves get delay buffers, so
+that the mean of each leaf's SS latency and its scaled FF latency is nearly
+the same everywhere. The shard clock pins stay off the tree until then. Each
+is then fed by a short chain of buffers whose source and length are chosen
+so that the setup slack into the shard equals the slack out of it, which
+uses the shard's clock-to-output and setup arcs as its views give them
+rather than its insertion delay alone.
 Clock gates (``mfib_clock_gate``) sit in front of the wide register banks,
 with their test enable on ``scan_en``.
 
@@ -284,3 +292,16 @@ every four-input AOI and OAI cell, and raises wire capacitance by 10% on M1 to
 M3 and 6% on M4 to M7. A script builds an updated copy of the installed
 platform, and the ECO is a script on the frozen partition and top databases
 that keeps macro placement, pins and outlines.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7784f38, the last to change ``rtl/``. At freeze
+the shard synthesizes to 16,872 cells (8 of them SRAMs) and the top to
+39,406 cells including the eight shard instances, about 174,000 in all, and
+about 205,000 once placed with trees, taps and repair buffers. The shard's
+core of 205.0 x 129.6 um inside a 209.4 x 133.9 um die follows from the 52%
+starting utilization (51.6% placed), and the top's 495.9 x 619.9 um outline
+from the shard columns, the strip and the spine at 1.25:1. From here on an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.

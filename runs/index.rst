@@ -16,7 +16,10 @@ shard_route1     shard     29253a6  GDS        -25.1    -492     -0.6  0        
 shard_place2     shard     7784f38  placement  +28.3    0        n/a   n/a      n/a / 16,880 cells synthesized
 shard_route2     shard     a280d30  GDS        +27.5    0        +6.0  0        0 / 3,028 (signoff, 54.1%)
 top_place1       top       3203337  placement  -79.9    -1,356   n/a   n/a      n/a / 84% with the shards
-top_place2       top       (this)   placement  +9.9     0        -8.4  n/a      n/a / 6,135 (84% with the shards)
+top_place2       top       902daf5  placement  +9.9     0        -8.4  n/a      n/a / 6,135 (84% with the shards)
+top_grt1         top       5d17b25  global rt  -16.5    -409     -72.3 161,940  n/a / 30 um spine, tree built
+top_place3       top       9c6ed14  placement  +26.0    0        n/a   n/a      n/a / 57.2 um spine
+top_cts2         top       (this)   clock tree n/a      n/a      -35.1 n/a      n/a / stopped, RSZ-0060
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`. The commit of top_place2 is the one that adds its record.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2). The commit of top_cts2 is the one that adds its record.

@@ -10,12 +10,15 @@ over eight placements of the partition `mfib_shard`.
 
 ![The routed shard partition: eight SRAMs in mirrored pairs along the south edge, way slices in the channels between them, queue and select logic in the north-east band next to the pin edge](runs/shard_route2/routing.png)
 
-**Status.** The design is not signed off, and the RTL is not yet frozen. The
-full-size RTL passes its bench, coverage and mutants in sign-off. The shard
-partition has been routed to GDS, and its own `signoff` run gives SIGNOFF
-PASS (run shard_route2, recorded in `runs/signoff.csv`). The top is placed on the designed floorplan at
-+9.9 ps setup at SS (run top_place2) and is not yet through its clock tree or
-routed. Every open item stands in `signoff/pending`.
+**Status.** The design is not signed off. The RTL is frozen at commit
+7784f38 (16,872 cells in the shard, 39,406 in the top with the eight shard
+instances; see the plan's RTL freeze section). The full-size RTL passes its
+bench, coverage and mutants in sign-off. The shard partition has been routed
+to GDS, and its own `signoff` run gives SIGNOFF PASS (run shard_route2,
+recorded in `runs/signoff.csv`). The top is placed on a 495.9 x 619.9 um
+outline at +26.0 ps setup at SS (run top_place3); its clock tree is built and
+balanced, but hold repair after the tree stopped (run top_cts2), so the top
+is not routed. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,8 +29,8 @@ routed. Every open item stands in `signoff/pending`.
 | Coverage (lines, branches) | at least 90% | 100%, 100% | `make test` (coverage), 7784f38 |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
-| Top placed setup at SS, 900 ps | within 45 ps | +9.9 ps | top_place2, the commit adding its record |
-| Top placed hold at FF | at least 0 after the tree | -8.4 ps (ideal clock, not yet repaired) | top_place2 |
+| Top placed setup at SS, 900 ps | within 45 ps | +26.0 ps | top_place3, 9c6ed14 |
+| Top hold at FF after the tree | at least 0 | -35.1 ps, repair stopped (RSZ-0060) | top_cts2, the commit adding its record |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
@@ -35,10 +38,10 @@ routed. Every open item stands in `signoff/pending`.
 | Shard DRC, LVS, routing, equivalence | clean | clean | shard_route2, a280d30 |
 | Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps | shard_route2, a280d30 |
 | Shard starting utilization | 52% | 51.6% | shard_place1, 29253a6 |
-| Top outline | 1.25:1, long side west | 468.3 x 585.4 um (1.250) | top_place1, 3203337 |
-| Channels between partitions | at most 12 um | 10.8 um | top_place1, 3203337 |
+| Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) | top_place3, 9c6ed14 |
+| Channels between partitions | at most 12 um | 10.8 um (spine 57.2 um) | top_place3, 9c6ed14 |
 | Routing layers | shard M1-M6, top M1-M7 | as set, checked on the placed databases | top_place1, shard_place2 |
-| SLVT share | at most 28% of cells | under 1% (shard) | shard_place1, 29253a6 |
+| SLVT share | at most 28% of cells | 5.6% shard, 4.5% block (top placed) | `make check-slvt CHECK_TOP_STAGE=place`, 5d17b25 |
 | Cells | about 200,000 | 174,000 synthesized (8 x 16,880 + 39,400) | shard_place2, top_place1 |
 | Top IR drop (2.0% share), hold at FF, port skew | as specified | not yet measured (top not routed) | |
 
@@ -46,6 +49,18 @@ Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates. The runs and their records are in `runs/`.
 
 ## Known weaknesses
+
+- The top is not routed. Its first global route, with a 30 um spine,
+  overflowed by 161,940 (run top_grt1), and after the spine was doubled the
+  clock-tree stage stopped in hold repair: the two south shards found no
+  early enough clock source near their pins, and hold misses spread over the
+  whole top (run top_cts2).
+- The project's own checks have run at full size on the shard (scan flush
+  PASS, 2,549 flops; flat timing matches sign-off's shard figures) and on
+  the placed top only (scan flush PASS through 8 chains, four-state run
+  PASS, SLVT 4.5%). On the shard, the SRAM clock pins arrive 130 to 264 ps
+  at TT against 205 to 237 ps at the registers; the check reports this
+  skew and does not judge it, since the specification sets no limit.
 
 - The lane broadcast across the shard boundary has little margin: with the
   placed shard's views the top missed by 80 ps (run top_place1), and with the
@@ -70,8 +85,8 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run`: the model's
-unit tests, `signoff run --only lock,design,bench` at both levels, the shard
+The test command is `make test`, which CI runs through `.ci/run` (17 min on
+6 cores at 4466df4): the model's and the own checks' unit tests, `signoff run --only lock,design,bench` at both levels, the shard
 through placement, `signoff run --early` at both levels, and the floorplan
 check of the placed shard. Other targets:
 
@@ -81,7 +96,9 @@ check of the placed shard. Other targets:
 | `make cases` | bench vectors from the reference model (`model/gen_cases.py`) |
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
 | `make shard-place`, `make shard-final` | the shard through placement, or to GDS |
-| `make top-place` | the top through placement, on the shard's views |
+| `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or to GDS, on the shard's views |
+| `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks |
+| `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7
