@@ -241,16 +241,28 @@ Clocking
 There is one clock, ``clk``, in both modes: 900 ps in ``func`` and 10 ns in
 ``shift``. The top's tree starts at the ``clk`` pin at mid-height of the west
 edge. Each shard builds its own tree, with its SRAM clock pins on the
-register tree rather than a separate macro tree. In the top the tree
-builder's H-tree is kept but its leaves are balanced afterwards: late leaves
-move to earlier tree nets, the far north-west corner of the strip gets a
-chain of its own from the clock pin, and early leaves get delay buffers, so
-that the mean of each leaf's SS latency and its scaled FF latency is nearly
-the same everywhere. The shard clock pins stay off the tree until then. Each
-is then fed by a short chain of buffers whose source and length are chosen
-so that the setup slack into the shard equals the slack out of it, which
-uses the shard's clock-to-output and setup arcs as its views give them
-rather than its insertion delay alone.
+register tree rather than a separate macro tree.
+
+In the top the tree builder's H-tree is kept and balanced afterwards in
+groups. A group is either the registers on one leaf net or the registers
+behind one clock gate. The builder hangs the clock gates on a tree of their
+own, which shares only the first 100 ps with the registers' tree, so every
+gate is moved onto the registers' tree, at a net that arrives about one gate
+delay ahead of the registers. Late groups are fed from an earlier tree net by
+a chain of BUFx12, one every 60 um, which runs along the strip, the spine or
+a channel rather than over a shard. Early groups then get delay buffers. The
+latency balanced is the mean of a group's SS latency and its FF latency
+scaled to SS, because long wires do not speed up at FF as cells do.
+
+The shard clock pins stay off the tree until then. A shard's own tree puts
+its registers about 150 ps below its clock pin, so the pin must be clocked
+well ahead of the top's registers. Each pin gets a chain of its own from the
+net where the tree splits, east through the middle channel and along the
+spine, and BUFx4 delay buffers are then added at its end until the setup
+slack into the shard equals the slack out of it. This uses the shard's
+clock-to-output and setup arcs as its views give them rather than its
+insertion delay alone.
+
 Clock gates (``mfib_clock_gate``) sit in front of the wide register banks,
 with their test enable on ``scan_en``.
 

@@ -55,9 +55,13 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_post.tcl
 
 # Placement
-# The port registers sit at their pins, so the ports need no buffers of their own.
+# The port registers are placed at their pins with no buffer between. Each
+# port gets its buffer after the clock tree, where hold repair needs it.
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.70
+# The reorder buffers packed at 61% in the spine at a density of 0.70, where
+# the global route overflowed; the strip's pockets and the middle fence stand
+# at 32 to 45% before repair.
+export PLACE_DENSITY = 0.50
 # The routability mode inflates the cells of the fences and then diverged
 # (GPL-0307), so congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0

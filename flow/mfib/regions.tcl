@@ -93,6 +93,8 @@ foreach group $groups {
 # fence sized for 45% utilization. The reorder buffers of pipes 0 and 1 take
 # the spine south of it and those of pipes 2 and 3 the spine north of it, so
 # that each stays near its pipe's channel and none spreads into the strip.
+# Left to themselves they packed at 61% against the middle fence, where the
+# global route overflowed, so their fences are sized for 30%.
 set spine_west [$die xMin]
 set spine_east [$die xMax]
 foreach inst [$block getInsts] {
@@ -110,6 +112,8 @@ set middle_insts {}
 set south_insts {}
 set north_insts {}
 set middle_area 0
+set south_area 0
+set north_area 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $port_logic $name]} {
@@ -120,15 +124,20 @@ foreach inst [$block getInsts] {
         set middle_area [expr {$middle_area + [[$inst getMaster] getArea]}]
     } elseif {[regexp {^u_rob[01]} $name]} {
         lappend south_insts $inst
+        set south_area [expr {$south_area + [[$inst getMaster] getArea]}]
     } elseif {[regexp {^u_rob[23]} $name]} {
         lappend north_insts $inst
+        set north_area [expr {$north_area + [[$inst getMaster] getArea]}]
     }
 }
 set middle_height [expr {round($middle_area / 0.45 / ($spine_east - $spine_west))}]
 set middle_south [expr {([$die yMin] + [$die yMax] - $middle_height) / 2}]
 set middle_north [expr {$middle_south + $middle_height}]
 fence $block spine_middle [list [list $spine_west $middle_south $spine_east $middle_north]] $middle_insts
-fence $block spine_south [list [list $spine_west [$die yMin] $spine_east $middle_south]] $south_insts
-fence $block spine_north [list [list $spine_west $middle_north $spine_east [$die yMax]]] $north_insts
-puts [format "regions.tcl: %d cells in %.1f um at mid-spine, %d south and %d north of them" \
-    [llength $middle_insts] [ord::dbu_to_microns $middle_height] [llength $south_insts] [llength $north_insts]]
+set south_height [expr {round($south_area / 0.30 / ($spine_east - $spine_west))}]
+set north_height [expr {round($north_area / 0.30 / ($spine_east - $spine_west))}]
+fence $block spine_south [list [list $spine_west [expr {$middle_south - $south_height}] $spine_east $middle_south]] $south_insts
+fence $block spine_north [list [list $spine_west $middle_north $spine_east [expr {$middle_north + $north_height}]]] $north_insts
+puts [format "regions.tcl: %d cells in %.1f um at mid-spine, %d in %.1f um south and %d in %.1f um north of them" \
+    [llength $middle_insts] [ord::dbu_to_microns $middle_height] [llength $south_insts] [ord::dbu_to_microns $south_height] \
+    [llength $north_insts] [ord::dbu_to_microns $north_height]]
