@@ -130,9 +130,8 @@ proc tree_nets {} {
     return $found
 }
 
-# Points every 60 um along a path of corners, from its start
-proc points_along {corners} {
-    set step [ord::microns_to_dbu 60.0]
+# Points at a step along a path of corners, from its start
+proc points_along {corners step} {
     set points [lrange $corners 0 0]
     set carried 0
     foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
@@ -149,11 +148,11 @@ proc points_along {corners} {
 }
 
 # Chain of BUFx12 from a net to a point, the first at the net's driver so
-# that the net sees one small load, then one every 60 um; returns the last
-# net. Of the two L-shaped paths and those along the strip or the spine, the
+# that the net sees one small load, then one every 60 um or the step given;
+# returns the last net. Of the two L-shaped paths and those along the strip or the spine, the
 # chain takes the one that puts fewest buffers on a shard, then the shortest,
 # since the legalizer would move a buffer off a shard by up to 70 um.
-proc chain_to {net x y to_x to_y prefix} {
+proc chain_to {net x y to_x to_y prefix {step 60.0}} {
     set block [ord::get_db_block]
     set macro_boxes {}
     set columns {}
@@ -180,7 +179,7 @@ proc chain_to {net x y to_x to_y prefix} {
     }
     set best {}
     foreach path $paths {
-        set points [points_along $path]
+        set points [points_along $path [ord::microns_to_dbu $step]]
         set blocked 0
         foreach point $points {
             lassign $point point_x point_y
@@ -396,42 +395,21 @@ puts "clock_balance.tcl: [remove_idle_buffers] idle tree buffers removed"
 # A buffer that found no earlier net lies at a far corner of the west strip,
 # fed across a shard by one long wire, whose delay does not scale with the
 # corner as the cells' does. It gets a chain of its own from the clock pin
-# instead: along the strip, then along the channel, a buffer every 60 um.
-# The chain arrives early, and padding below makes up the difference.
+# instead, along the strip and then the channel. The chain arrives early,
+# and padding below makes up the difference.
 set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set port_box [lindex [$port_pin getBoxes] 0]
 set port_x [expr {[$port_box xMax] + [ord::microns_to_dbu 8.0]}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set port_net [[$block findBTerm clk] getNet]
-set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set step [ord::microns_to_dbu 60.0]
 set fed 0
 foreach inst $unfed {
     set input [buffer_input $inst]
     lassign [$inst getLocation] x y
-    set points {}
-    set direction [expr {$y > $port_y ? 1 : -1}]
-    for {set along $step} {$along < abs($y - $port_y)} {incr along $step} {
-        lappend points [list $port_x [expr {$port_y + $direction * $along}]]
-    }
-    for {set along $step} {$along < abs($x - $port_x)} {incr along $step} {
-        lappend points [list [expr {$port_x + $along}] $y]
-    }
-    set net $port_net
-    foreach point [linsert $points 0 [list $port_x $port_y]] {
-        set name clkfeed_[incr fed]
-        set buffer [odb::dbInst_create $block $feed_master $name]
-        set out [odb::dbNet_create $block ${name}_net]
-        $out setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        $buffer setLocation {*}$point
-        $buffer setPlacementStatus PLACED
-        set net $out
-    }
+    set net [chain_to $port_net $port_x $port_y $x $y clkfeed_[incr fed]]
     $input disconnect
     $input connect $net
-    puts "clock_balance.tcl: [$inst getName] fed from the clock pin by [expr {[llength $points] + 1}] buffers"
+    puts "clock_balance.tcl: [$inst getName] fed from the clock pin"
 }
 estimate_parasitics -placement
 set means [group_latencies]
