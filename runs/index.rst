@@ -19,7 +19,11 @@ top_place1       top       3203337  placement  -79.9    -1,356   n/a   n/a      
 top_place2       top       902daf5  placement  +9.9     0        -8.4  n/a      n/a / 6,135 (84% with the shards)
 top_grt1         top       5d17b25  global rt  -16.5    -409     -72.3 161,940  n/a / 30 um spine, tree built
 top_place3       top       9c6ed14  placement  +26.0    0        n/a   n/a      n/a / 57.2 um spine
-top_cts2         top       (this)   clock tree n/a      n/a      -35.1 n/a      n/a / stopped, RSZ-0060
+top_cts2         top       d552a09  clock tree n/a      n/a      -35.1 n/a      n/a / stopped, RSZ-0060
+top_cts3         top       047d3ea  clock tree -9.0     -49.5    +8.75 n/a      n/a / top_place3's placement
+top_place4       top       047d3ea  placement  +12.6    0        n/a   n/a      n/a / rob fences at 30%, density 0.50
+top_cts4         top       047d3ea  clock tree -6.2     -84.8    -55.3 n/a      n/a / two request inputs short
+top_route1       top       c6b2ea9  global rt  +0.06    0        +6.3  0        n/a / detailed route running
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2). The commit of top_cts2 is the one that adds its record.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

@@ -16,9 +16,12 @@ instances; see the plan's RTL freeze section). The full-size RTL passes its
 bench, coverage and mutants in sign-off. The shard partition has been routed
 to GDS, and its own `signoff` run gives SIGNOFF PASS (run shard_route2,
 recorded in `runs/signoff.csv`). The top is placed on a 495.9 x 619.9 um
-outline at +26.0 ps setup at SS (run top_place3); its clock tree is built and
-balanced, but hold repair after the tree stopped (run top_cts2), so the top
-is not routed. Every open item stands in `signoff/pending`.
+outline at +12.6 ps setup at SS (run top_place4). Its clock tree is built
+and balanced, and after the tree's repair it stood at -6.2 ps setup and
+-55.3 ps hold on two request inputs (run top_cts4). Its global route has no
+overflow and ends at +0.06 ps setup and +6.3 ps hold on the flow's
+estimates (run top_route1); its detailed route, GDS and sign-off run are
+not finished. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,8 +32,9 @@ is not routed. Every open item stands in `signoff/pending`.
 | Coverage (lines, branches) | at least 90% | 100%, 100% | `make test` (coverage), 7784f38 |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
-| Top placed setup at SS, 900 ps | within 45 ps | +26.0 ps | top_place3, 9c6ed14 |
-| Top hold at FF after the tree | at least 0 | -35.1 ps, repair stopped (RSZ-0060) | top_cts2, the commit adding its record |
+| Top placed setup at SS, 900 ps | within 45 ps | +12.6 ps | top_place4, 047d3ea |
+| Top setup and hold after the tree (flow estimates) | at least 0 | -6.2 ps setup, -55.3 ps hold on two inputs | top_cts4, 047d3ea |
+| Top global route | no overflow | 0; then +0.06 ps setup, +6.3 ps hold (flow estimates) | top_route1, c6b2ea9 |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
@@ -38,8 +42,8 @@ is not routed. Every open item stands in `signoff/pending`.
 | Shard DRC, LVS, routing, equivalence | clean | clean | shard_route2, a280d30 |
 | Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps | shard_route2, a280d30 |
 | Shard starting utilization | 52% | 51.6% | shard_place1, 29253a6 |
-| Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) | top_place3, 9c6ed14 |
-| Channels between partitions | at most 12 um | 10.8 um (spine 57.2 um) | top_place3, 9c6ed14 |
+| Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) | top_place4, 047d3ea |
+| Channels between partitions | at most 12 um | 10.8 um (spine 57.2 um) | top_place4, 047d3ea |
 | Routing layers | shard M1-M6, top M1-M7 | as set, checked on the placed databases | top_place1, shard_place2 |
 | SLVT share | at most 28% of cells | 5.6% shard, 4.5% block (top placed) | `make check-slvt CHECK_TOP_STAGE=place`, 5d17b25 |
 | Cells | about 200,000 | 174,000 synthesized (8 x 16,880 + 39,400) | shard_place2, top_place1 |
@@ -50,11 +54,13 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Known weaknesses
 
-- The top is not routed. Its first global route, with a 30 um spine,
-  overflowed by 161,940 (run top_grt1), and after the spine was doubled the
-  clock-tree stage stopped in hold repair: the two south shards found no
-  early enough clock source near their pins, and hold misses spread over the
-  whole top (run top_cts2).
+- The top is not yet signed off. Its first global route, with a 30 um
+  spine, overflowed by 161,940 (run top_grt1). After the spine was doubled
+  the clock tree had to be rebuilt in groups with the clock gates on the
+  register tree (run top_cts3), and the reorder buffers spread to about 42%
+  (run top_place4) before the global route converged (run top_route1). The
+  south-east shard still wants its clock about 90 ps earlier than its feed
+  brings it, and two request inputs were left short of hold after the tree.
 - The project's own checks have run at full size on the shard (scan flush
   PASS, 2,549 flops; flat timing matches sign-off's shard figures) and on
   the placed top only (scan flush PASS through 8 chains, four-state run
