@@ -257,8 +257,9 @@ scaled to SS, because long wires do not speed up at FF as cells do.
 The shard clock pins stay off the tree until then. A shard's own tree puts
 its registers about 150 ps below its clock pin, so the pin must be clocked
 well ahead of the top's registers. Each pin gets a chain of its own from the
-net where the tree splits, east through the middle channel and along the
-spine, and BUFx4 delay buffers are then added at its end until the setup
+clock pin, east through the middle channel and along the spine, with its
+BUFx12 120 um apart, and BUFx4 delay buffers are then added at its end until
+the setup
 slack into the shard equals the slack out of it. This uses the shard's
 clock-to-output and setup arcs as its views give them rather than its
 insertion delay alone.

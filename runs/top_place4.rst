@@ -43,7 +43,16 @@ Hold repair left two request inputs short (-55.3 ps, TNS -77 ps), and
 setup ended at -6.2 ps. The south-east shard wants its clock about 90 ps
 earlier than its chain from the split net can bring it (-44.5 ps on its
 results, +130.9 ps on its lanes). A feed straight from the clock pin with
-BUFx12 120 um apart is the next change; it was not in this run.
+BUFx12 120 um apart was tried afterwards on the same placement, in an
+analysis copy of the stage (before repair), and balanced every shard with
+both sides positive::
+
+    cts_post.tcl: u_shard0 chain 3, setup 44.5 ps into the shard, 27.5 ps out of it
+    cts_post.tcl: u_shard4 chain 1, setup 53.7 ps into the shard, 6.8 ps out of it
+    cts_post.tcl: u_shard7 chain 1, setup 23.3 ps into the shard, 40.9 ps out of it
+
+That feed came into the scripts with the commit that adds this paragraph, so the
+routed top of top_route1 still has the feed from the split net.
 
 Global route (top_route1)
 -------------------------
