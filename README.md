@@ -59,8 +59,10 @@ view and are estimates. The runs and their records are in `runs/`.
   the clock tree had to be rebuilt in groups with the clock gates on the
   register tree (run top_cts3), and the reorder buffers spread to about 42%
   (run top_place4) before the global route converged (run top_route1). The
-  south-east shard still wants its clock about 90 ps earlier than its feed
-  brings it, and two request inputs were left short of hold after the tree.
+  routed build's south-east shard wants its clock about 90 ps earlier than
+  its feed brings it; the scripts now feed the shards from the clock pin,
+  which balanced every shard in a trial but is not yet in a routed build.
+  Two request inputs were left short of hold after the tree.
 - The project's own checks have run at full size on the shard (scan flush
   PASS, 2,549 flops; flat timing matches sign-off's shard figures) and on
   the placed top only (scan flush PASS through 8 chains, four-state run
