@@ -23,7 +23,7 @@ top_cts2         top       d552a09  clock tree n/a      n/a      -35.1 n/a      
 top_cts3         top       047d3ea  clock tree -9.0     -49.5    +8.75 n/a      n/a / top_place3's placement
 top_place4       top       047d3ea  placement  +12.6    0        n/a   n/a      n/a / rob fences at 30%, density 0.50
 top_cts4         top       047d3ea  clock tree -6.2     -84.8    -55.3 n/a      n/a / two request inputs short
-top_route1       top       c6b2ea9  global rt  +0.06    0        +6.3  0        n/a / detailed route running
+top_route1       top       c6b2ea9  det. route +0.06    0        +6.3  0        2,034 / stopped at pass 6
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
 Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

@@ -1,5 +1,5 @@
-top_place4, top_cts4 and top_route1: reorder buffers spread, first routed top
-=============================================================================
+top_place4, top_cts4 and top_route1: reorder buffers spread, first detailed route
+=================================================================================
 
 Placement (top_place4)
 ----------------------
@@ -69,5 +69,24 @@ estimates from the global route (hold margin 10 ps)::
 
     final |       3 |     294 |       38 |      2 |    18 |    +0.0% |    0.061 |    -2708.3 |        0.0 |      0 | u_port2/beat_shards\[23\]$_DFF_P_/D
     final |       0 |       8 |            0 |    +0.0% |   6.319 |   0.000 | u_rob2/g_slot[16].stored[12]$_DFF_P_/SI
+
+The detailed route (12 threads, peak 35 GB) came down over its first six
+passes, and was stopped in its seventh, at the session's end, with 2,034
+markers left. No GDS and no sign-off run of the top exist yet.
+
+====== ======== ========
+Pass   Markers  Minutes
+====== ======== ========
+0      53,592   23
+1      25,819   33
+2      26,327   29
+3      6,202    26
+4      3,241    14
+5      2,034    11
+====== ======== ========
+
+Pass 5 left 2,034 markers, mostly eolKeepOut, shorts and spacing on M2 to
+M4, as in the earlier passes. The shard's route went 8,940, 2,052, 1,661,
+91, 15, 15, 0 in 36 minutes.
 
 .. image:: top_place4/placement.png

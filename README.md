@@ -20,8 +20,8 @@ outline at +12.6 ps setup at SS (run top_place4). Its clock tree is built
 and balanced, and after the tree's repair it stood at -6.2 ps setup and
 -55.3 ps hold on two request inputs (run top_cts4). Its global route has no
 overflow and ends at +0.06 ps setup and +6.3 ps hold on the flow's
-estimates (run top_route1); its detailed route, GDS and sign-off run are
-not finished. Every open item stands in `signoff/pending`.
+estimates (run top_route1). Its detailed route was stopped after six passes
+with 2,034 markers left, so the top has no GDS and no sign-off run yet. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,6 +35,7 @@ not finished. Every open item stands in `signoff/pending`.
 | Top placed setup at SS, 900 ps | within 45 ps | +12.6 ps | top_place4, 047d3ea |
 | Top setup and hold after the tree (flow estimates) | at least 0 | -6.2 ps setup, -55.3 ps hold on two inputs | top_cts4, 047d3ea |
 | Top global route | no overflow | 0; then +0.06 ps setup, +6.3 ps hold (flow estimates) | top_route1, c6b2ea9 |
+| Top detailed route | no marker | 2,034 after six passes, stopped | top_route1, c6b2ea9 |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
