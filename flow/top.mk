@@ -87,6 +87,16 @@ top-route: $(TOP_SHARD_VIEWS)
 top-final: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) finish
 
+# Timing and slew ECO on the routed top, as for the shard: eco.tcl repairs
+# the base variant's final database and writes the fill stage of the
+# variant eco, from which the flow writes eco/6_final.*.
+ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
+
+.PHONY: top-eco
+top-eco: top-final
+	$(ORFS_TOP_ECO) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TOP_ECO) do-6_report do-gds
+
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) do-$*

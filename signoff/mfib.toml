@@ -4,14 +4,16 @@ design = "designs/mfib.json"
 patience = 4
 
 # Build folders, for runs on another build: -D top_build=... -D shard_build=...
+# The routed top is the variant base, or eco after make top-eco (-D top_variant=eco).
 [vars]
 top_build = "build/flow_top"
+top_variant = "base"
 shard_build = "build/flow/mfib_shard"
 
 [files]
 synth = "$top_build/results/asap7/mfib/base/1_2_yosys.v"
-odb = "$top_build/results/asap7/mfib/base/6_final.odb"
-gds = "$top_build/results/asap7/mfib/base/6_final.gds"
+odb = "$top_build/results/asap7/mfib/$top_variant/6_final.odb"
+gds = "$top_build/results/asap7/mfib/$top_variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

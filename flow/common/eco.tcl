@@ -53,9 +53,10 @@ foreach net [$block getNets] {
 }
 
 # Repair
+set ::eco_round 1
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 

@@ -88,6 +88,14 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 
+# ECO
+# Repair on the extracted parasitics of the routed top. The slew margin
+# clears the long lane and scan nets that the global route left over the
+# limit.
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # Finishing
 # The shards' layout is merged into the top's GDS.
 export ADDITIONAL_GDS = $(SHARD_GDS)

@@ -50,3 +50,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(SHARD_DIR)/global_route_pre.tcl
 # buffers must still leave a few ps of setup slack.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 15
