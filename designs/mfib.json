@@ -56,7 +56,7 @@
       "+test=backpressure",
       "+test=reset_mid",
       "+test=ordering",
-      "+test=reseed",
+      "+test=reseed,reseed_waiting",
       "+test=same_bucket",
       "+test=seed_in_flight",
       "+test=mixed"

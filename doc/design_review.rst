@@ -151,8 +151,8 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        cycle before the SRAMs. Results reach the reorder buffer by issue plus
        14 against its read at 18, and the uncontended path is 12 cycles, the
        most allowed. Port behaviour is unchanged.
-     - every bench run (results at exactly issue plus 20); ``seed_in_flight``
-       and ``reseed``; placed timing of both levels
+     - every bench run (results at exactly issue plus 20); ``seed_in_flight``,
+       ``reseed`` and ``reseed_waiting``; placed timing of both levels
    * - C2
      - Trial placement of the top: one reset register fanned out to every
        control flop of the die, about 2.1 ns.

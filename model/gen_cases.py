@@ -2,6 +2,7 @@
 """Writes the bench's vector files, one per run, into tests/cases/."""
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -340,6 +341,11 @@ def lookup_mix(run, entries, miss_share=0.4, shard=None):
         return lookup_beat(key, interface)
     key = run.keys(1, shard=shard)[0] if shard is not None else run.rng.getrandbits(76)
     return lookup_beat(key, run.rng.getrandbits(11))
+
+
+def linear_shard(key, rotation):
+    """Seed-free part of a key's shard bits, for the key rotated by rotation."""
+    return (model.key_crc(key & model.KEY_MASK, rotation) ^ model.key_crc(0, rotation)) & 0x7
 
 
 # Runs
@@ -1007,6 +1013,160 @@ def seed_in_flight(run):
     run.programs = [script(), looker(1), looker(2), looker(3)]
 
 
+def reseed_waiting(run):
+    laps = 4
+    parts = [run.rng.getrandbits(3) for _ in range(16)]
+
+    # Seeds of every rotation, four laps. A pool's keys share their seed-free
+    # shard bits, inverted on odd laps, so that both values of each bit wait in
+    # every buffer slot. The seed part is chosen so that the pool leaves shard 0.
+    # Rotations one apart have dependent shard bits, so the order steps by 5.
+    seeds = []
+    for index in range(16 * laps):
+        rotation = index * 5 % 16
+        part = parts[rotation] ^ (0x7 if index // 16 % 2 else 0)
+        while True:
+            seed = run.rng.getrandbits(12) << 4 | rotation
+            if hash_key(0, seed)[0] != part:
+                break
+        seeds.append((seed, part))
+
+    # Pool keys sit in shard 0 under the seed before theirs, so they queue up
+    # behind the shard's credits until their own seed issues.
+    pools = []
+    filled = {}
+    for index, (seed, part) in enumerate(seeds):
+        previous = seeds[index - 1][0]
+        entries = []
+        while len(entries) < 4:
+            key = run.rng.getrandbits(76)
+            if linear_shard(key, seed & 0xF) != part or hash_key(key, previous)[0] != 0:
+                continue
+            where = hash_key(key, seed)
+            way = filled.get(where, 0)
+            if way >= run.ways:
+                continue
+            filled[where] = way + 1
+            interface, group = run.route()
+            entries.append((key, way, interface, group, run.rng.getrandbits(1)))
+        pools.append(entries)
+
+    phase = {"pool": None}
+    waited = {}
+
+    def buffers_full(index):
+        keys = {entry[0] for entry in pools[index]}
+        for pipe in range(1, PIPES):
+            buffer = run.model.holding[pipe]
+            if len(buffer) < model.HOLDING_DEPTH - 1 or any(request.key not in keys for request in buffer):
+                return False
+        return True
+
+    def pushes(pipe):
+        return sum(request.pipe == pipe and request.kind != model.STAGE for request in run.model.requests)
+
+    # Pipes 1 to 3 take turns at shard 0, so each holds three requests at the
+    # seed's issue, and which slot stays empty depends on the cycle. Each delay
+    # is tried on a copy of the model, with the pipes driven as the programs do.
+    def waiting_slots(delay, beats, seed_position):
+        saved = run.model.requests, run.model.occupancy_trace, run.model.table
+        run.model.requests, run.model.occupancy_trace, run.model.table = [], [], None
+        trial = copy.deepcopy(run.model)
+        run.model.requests, run.model.occupancy_trace, run.model.table = saved
+        trial.table = run.model.table
+
+        pending = [None] * delay + beats
+        seed_position += delay
+        taken = 0
+        written = [pushes(pipe) for pipe in range(PIPES)]
+        lookup = lookup_beat(pools[phase["pool"]][0][0])
+        seed_request = None
+        for _ in range(200):
+            held = [list(buffer) for buffer in trial.holding]
+            pointer = [written[pipe] - (trial.port[pipe] is not None) for pipe in range(PIPES)]
+            beat = pending[taken] if taken < len(pending) else None
+            accepted = trial.step(1, [int(beat is not None)] + [1] * (PIPES - 1), [beat or 0] + [lookup] * (PIPES - 1))
+            if taken < len(pending) and (beat is None or accepted[0] is not None):
+                if taken == seed_position:
+                    seed_request = accepted[0]
+                taken += 1
+            for pipe in range(PIPES):
+                written[pipe] += accepted[pipe] is not None
+            if seed_request is not None and seed_request.issue is not None:
+                slots = [set() for _ in range(PIPES)]
+                for pipe in range(1, PIPES):
+                    for position, request in enumerate(held[pipe]):
+                        if request.issue is None:
+                            slots[pipe].add((pointer[pipe] - len(held[pipe]) + position) % model.HOLDING_DEPTH)
+                return slots
+        raise RuntimeError("seed beat did not issue in the trial")
+
+    def script():
+        yield from wait_ready(run)
+
+        # every pool written under its own seed
+        request = None
+        for (seed, _), entries in zip(seeds, pools):
+            yield Beat(seed_beat(seed))
+            for key, way, interface, group, rpf_check in entries:
+                request = yield from write_entry(run, key, way, interface, group, 1, rpf_check)
+        yield from settle(run, request)
+
+        # Padding lookups move pipe 0's seed beat to another buffer slot on
+        # each lap, since the slot it holds is the one pipe 0 leaves untested.
+        for index, (seed, part) in enumerate(seeds):
+            entries = pools[index]
+            phase["pool"] = index
+            yield Until(lambda: buffers_full(index))
+            rotation = seed & 0xF
+            slot = (rotation + index // 16) % model.HOLDING_DEPTH
+            pads = 1 + (slot - pushes(0) - 1) % model.HOLDING_DEPTH
+            beats = [lookup_mix(run, entries, 0.0) for _ in range(pads)]
+            beats.append(seed_beat(seed))
+            beats += [lookup_mix(run, entries, 0.0) for _ in range(model.HOLDING_DEPTH - 1)]
+
+            # On the last lap a reserved beat waits in a slot that pipe 0's
+            # lookups covered on the lap before. Its ignored bits would send it
+            # to a third shard, were the beat taken for a lookup.
+            if index // 16 == laps - 1:
+                shard = part ^ hash_key(0, seed)[0]
+                while True:
+                    ignored = run.rng.getrandbits(85)
+                    if linear_shard(ignored, rotation) ^ hash_key(0, seed)[0] not in (0, shard):
+                        break
+                beats[pads + (1 if rotation % 2 else 3)] = reserved_beat(ignored)
+
+            # the first delay whose empty slots have all waited before
+            best = None
+            for delay in range(16):
+                slots = waiting_slots(delay, beats, pads)
+                missed = sum(len(set(range(model.HOLDING_DEPTH)) - slots[pipe] - waited.get((pipe, rotation, part), set()))
+                             for pipe in range(1, PIPES))
+                if best is None or missed < best[0]:
+                    best = (missed, delay, slots)
+                if missed == 0:
+                    break
+            _, delay, slots = best
+            for pipe in range(1, PIPES):
+                waited.setdefault((pipe, rotation, part), set()).update(slots[pipe])
+
+            if delay:
+                yield Idle(delay)
+            for position, beat in enumerate(beats):
+                request = yield Beat(beat)
+                if position == pads:
+                    seed_request = request
+            yield Until(lambda: seed_request.issue is not None)
+        phase["pool"] = None
+
+    def looker(pipe):
+        yield Until(lambda: phase["pool"] is not None)
+        while phase["pool"] is not None:
+            yield Beat(lookup_mix(run, pools[phase["pool"]], 0.0))
+
+    run.programs = [script(), looker(1), looker(2), looker(3)]
+
+
 def mixed(run):
     pool = []
     for _ in range(4):
@@ -1065,6 +1225,7 @@ RUNS = {
     "reseed": (reseed, 108),
     "same_bucket": (same_bucket, 109),
     "seed_in_flight": (seed_in_flight, 110),
+    "reseed_waiting": (reseed_waiting, 113),
     "mixed": (mixed, 111),
 }
 

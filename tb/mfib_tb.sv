@@ -171,18 +171,22 @@ module mfib_tb;
     finish($sformatf("watchdog: no end after %0d cycles", WATCHDOG_CYCLES));
   end
 
-  task automatic run_rows(output string failure);
+  // One vector file, from its reset to its end row
+  task automatic run_file(string name, output string failure);
     int file;
     int repeats;
     failure = "";
-    if (!$value$plusargs("test=%s", test_name)) begin
-      failure = "no +test=NAME given";
-      return;
+    test_name = name;
+    row_index = 0;
+    window_cycles = 0;
+    window_results = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      accepted[pipe] = 0;
+      results[pipe] = 0;
     end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      $display("no +period_ns given, using %0.3f ns", period_ns);
+    for (int index = 0; index < MAX_ROWS; index++) begin
+      rows[index] = '0;
     end
-    half_ns = period_ns / 2.0;
     path = {"tests/cases/", test_name, ".hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -226,16 +230,38 @@ module mfib_tb;
     report_figure();
   endtask
 
+  // +test takes one file name or several joined by commas. Each file starts
+  // with its own reset, so the files run back to back in one simulation.
+  task automatic run_rows(output string failure);
+    string names;
+    int first;
+    failure = "";
+    if (!$value$plusargs("test=%s", names)) begin
+      failure = "no +test=NAME given";
+      return;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("no +period_ns given, using %0.3f ns", period_ns);
+    end
+    half_ns = period_ns / 2.0;
+
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        run_file(names.substr(first, index - 1), failure);
+        if (failure != "") begin
+          return;
+        end
+        first = index + 1;
+      end
+    end
+  endtask
+
   // stimulus and checks
   initial begin
     string failure;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       req_data[pipe] = '0;
-      accepted[pipe] = 0;
-      results[pipe] = 0;
-    end
-    for (int index = 0; index < MAX_ROWS; index++) begin
-      rows[index] = '0;
     end
     run_rows(failure);
     finish(failure);

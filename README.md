@@ -85,10 +85,11 @@ view and are estimates. The runs and their records are in `runs/`.
 - The decoder's outcome for a syndrome above 110 with odd parity needs three
   bit errors, which the two flips of a write cannot inject, so no bench run
   reaches it.
-- Mutant survivors of the last run: `occupancy[0]` stuck at 1 in the queue's
-  refill test and `distance < 4` stuck at 1 in its gate window (both change no
-  output, by reasoning, not by proof), and one stored tag bit of a pipe-3
-  buffer entry stuck at 1 in `mfib_hash`.
+- Mutant survivors of the last run (`signoff run --only mutants` at the top,
+  29 of 30 and 19 of 20 caught): `occupancy[0]` stuck at 1 in the queue's
+  refill test and `distance < 4` stuck at 1 in its gate window. Both change no
+  output, by reasoning, not by proof. The stored tag bit of `mfib_hash` that
+  survived before is caught by the bench run `reseed_waiting`.
 - The RTL assertions start at the first reset through a flag with an initial
   value, which only simulation uses.
 
