@@ -84,8 +84,32 @@ top-cts: $(TOP_SHARD_VIEWS)
 top-route: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) route
 
-top-final: $(TOP_SHARD_VIEWS)
+top-final: top-routed
 	$(ORFS_TOP) finish
+
+# Detailed route in parts
+# The route stage stops after DETAILED_ROUTE_END_ITERATION passes and saves
+# its routing. Each part after it continues from the saved routing for
+# TOP_RESUME_ITERATIONS passes, until the router's report has no marker.
+TOP_RESUME_ITERATIONS ?= 8
+TOP_RESUME_PARTS ?= 4
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/mfib/base
+TOP_DRC_REPORT = $(TOP_BUILD)/reports/asap7/mfib/base/5_route_drc.rpt
+
+.PHONY: top-route-resume top-routed
+top-route-resume: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) RESUME_ITERATIONS=$(TOP_RESUME_ITERATIONS) \
+		RUN_SCRIPT=$(TOP_FLOW_DIR)/common/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume run
+
+top-routed: top-route
+	@part=0; \
+	while [ ! $(TOP_RESULTS)/5_2_route.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; do \
+		if [ $$part -ge $(TOP_RESUME_PARTS) ]; then \
+			echo "top-routed: markers left after $$part parts, see $(TOP_DRC_REPORT)"; exit 1; \
+		fi; \
+		$(MAKE) top-route-resume || exit 1; \
+		part=$$((part + 1)); \
+	done
 
 # Timing and slew ECO on the routed top, as for the shard: eco.tcl repairs
 # the base variant's final database and writes the fill stage of the

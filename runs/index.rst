@@ -24,6 +24,8 @@ top_cts3         top       047d3ea  clock tree -9.0     -49.5    +8.75 n/a      
 top_place4       top       047d3ea  placement  +12.6    0        n/a   n/a      n/a / rob fences at 30%, density 0.50
 top_cts4         top       047d3ea  clock tree -6.2     -84.8    -55.3 n/a      n/a / two request inputs short
 top_route1       top       c6b2ea9  det. route +0.06    0        +6.3  0        2,034 / stopped at pass 6
+top_cts5         top       092ade7  clock tree -11.3    -172.7   -55.9 n/a      n/a / shard feed from the clock pin
+top_route2       top       768cf1c  det. route -20.4    -36.6    +9.2  0        444 / stopped in pass 11
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

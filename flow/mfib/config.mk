@@ -80,6 +80,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair_legal.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_pre.tcl
+# The detailed route takes longer than one working session (top_route2 was
+# at 572 markers after ten passes and 3 h on 12 threads), so the stage stops
+# after six passes and saves its routing, and make top-routed continues it
+# in parts (route_resume.tcl). Antennas are repaired once no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 6
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Clock tree
 # Hold repair keeps 10 ps, for the difference between the flow's parasitics

@@ -17,11 +17,15 @@ bench, coverage and mutants in sign-off. The shard partition has been routed
 to GDS, and its own `signoff` run gives SIGNOFF PASS (run shard_route2,
 recorded in `runs/signoff.csv`). The top is placed on a 495.9 x 619.9 um
 outline at +12.6 ps setup at SS (run top_place4). Its clock tree is built
-and balanced, and after the tree's repair it stood at -6.2 ps setup and
--55.3 ps hold on two request inputs (run top_cts4). Its global route has no
-overflow and ends at +0.06 ps setup and +6.3 ps hold on the flow's
-estimates (run top_route1). Its detailed route was stopped after six passes
-with 2,034 markers left, so the top has no GDS and no sign-off run yet. Every open item stands in `signoff/pending`.
+and balanced, with every shard clock pin fed from the clock pin, and after
+the tree's repair it stood at -11.3 ps setup and -55.9 ps hold on a few
+request inputs (run top_cts5). Its global route has no overflow; repair
+there mended the inputs (+9.2 ps hold), and the stage ended at -20.4 ps
+setup with 79 slew violations, left for the ECO on the routed top (run
+top_route2). Its detailed route came down to 444 markers in eleven passes
+(3 h 50 min on 12 threads) and was stopped at the session's end, so the top
+has no GDS and no sign-off run yet. The route now stops after six passes,
+saves its routing and continues in parts (`make top-routed`). Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,9 +37,9 @@ with 2,034 markers left, so the top has no GDS and no sign-off run yet. Every op
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
 | Top placed setup at SS, 900 ps | within 45 ps | +12.6 ps | top_place4, 047d3ea |
-| Top setup and hold after the tree (flow estimates) | at least 0 | -6.2 ps setup, -55.3 ps hold on two inputs | top_cts4, 047d3ea |
-| Top global route | no overflow | 0; then +0.06 ps setup, +6.3 ps hold (flow estimates) | top_route1, c6b2ea9 |
-| Top detailed route | no marker | 2,034 after six passes, stopped | top_route1, c6b2ea9 |
+| Top setup and hold after the tree (flow estimates) | at least 0 | -11.3 ps setup, -55.9 ps hold on a few inputs | top_cts5, 092ade7 |
+| Top global route | no overflow | 0; then -20.4 ps setup, +9.2 ps hold, 79 slew violations (flow estimates) | top_route2, 768cf1c |
+| Top detailed route | no marker | 444 after eleven passes, stopped | top_route2, 768cf1c |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
@@ -60,10 +64,11 @@ view and are estimates. The runs and their records are in `runs/`.
   the clock tree had to be rebuilt in groups with the clock gates on the
   register tree (run top_cts3), and the reorder buffers spread to about 42%
   (run top_place4) before the global route converged (run top_route1). The
-  routed build's south-east shard wants its clock about 90 ps earlier than
-  its feed brings it; the scripts now feed the shards from the clock pin,
-  which balanced every shard in a trial but is not yet in a routed build.
-  Two request inputs were left short of hold after the tree.
+  detailed route converges slowly at one spot in each reorder-buffer fence,
+  beside the shard pins where the result crossbar's selects and write data
+  meet the slots (about three quarters of the markers, run top_route2).
+  Spreading the cells there did not help, which points to the wiring into
+  the slots rather than cell density.
 - The project's own checks have run at full size on the shard (scan flush
   PASS, 2,549 flops; flat timing matches sign-off's shard figures) and on
   the placed top only (scan flush PASS through 8 chains, four-state run
