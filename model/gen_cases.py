@@ -318,18 +318,25 @@ def drain_feeds(run):
     yield Until(lambda: not any(run.feed))
 
 
+def claim_way(run, filled, key, seed):
+    """Entry for the next free way of the key's bucket, or None when it is full."""
+    where = hash_key(key, seed)
+    way = filled.get(where, 0)
+    if way >= run.ways:
+        return None
+    filled[where] = way + 1
+    interface, group = run.route()
+    return (key, way, interface, group, run.rng.getrandbits(1))
+
+
 def load_table(run, count, shard=None, seed=0):
     """Random entries with the way chosen per bucket so that none is overwritten."""
     entries = []
     filled = {}
     for key in run.keys(count, shard=shard, seed=seed):
-        where = hash_key(key, seed)
-        way = filled.get(where, 0)
-        if way >= run.ways:
-            continue
-        filled[where] = way + 1
-        interface, group = run.route()
-        entries.append((key, way, interface, group, run.rng.getrandbits(1)))
+        entry = claim_way(run, filled, key, seed)
+        if entry:
+            entries.append(entry)
     return entries
 
 
@@ -1042,13 +1049,9 @@ def reseed_waiting(run):
             key = run.rng.getrandbits(76)
             if linear_shard(key, seed & 0xF) != part or hash_key(key, previous)[0] != 0:
                 continue
-            where = hash_key(key, seed)
-            way = filled.get(where, 0)
-            if way >= run.ways:
-                continue
-            filled[where] = way + 1
-            interface, group = run.route()
-            entries.append((key, way, interface, group, run.rng.getrandbits(1)))
+            entry = claim_way(run, filled, key, seed)
+            if entry:
+                entries.append(entry)
         pools.append(entries)
 
     phase = {"pool": None}
