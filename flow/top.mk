@@ -88,9 +88,9 @@ top-final: top-routed
 	$(ORFS_TOP) finish
 
 # Detailed route in parts
-# The route stage stops after DETAILED_ROUTE_END_ITERATION passes and saves
-# its routing. Each part after it continues from the saved routing for
-# TOP_RESUME_ITERATIONS passes, until the router's report has no marker.
+# The route stage stops after pass DETAILED_ROUTE_END_ITERATION and saves
+# its routing. Each part after it continues from the saved routing up to
+# pass TOP_RESUME_ITERATIONS, until the router leaves no marker.
 TOP_RESUME_ITERATIONS ?= 8
 TOP_RESUME_PARTS ?= 4
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/mfib/base

@@ -85,13 +85,40 @@ cause: 5 um windows of the middle fence stand at 75 to 81% with almost no
 markers. The passes after 7 ran on two to three threads' worth of CPU,
 because a few workers in that square held up each pass.
 
+Each reorder buffer takes 160 decoded slot selects from the result crossbar
+(eight shards by twenty slots), and all four share the 224 write-data
+lines, so every write-data bit has 80 slot loads. In the south fence the
+two buffers' 320 selects and the write data leave the middle fence's south
+edge within the 57 um of the spine and fan out to 40 slots, which fits
+where the markers stand. Decoding the slot inside each buffer would cut its
+selects to 48 lines (slot number and valid per shard). That is an RTL
+change after freeze, and this record is its reason, should it be made.
+
 The route was stopped in pass 11 at the end of the session, with no
-database written, as in top_route1. The route stage now stops after six
-passes and saves its routing. ``make top-routed`` then continues from the
-saved routing in parts, so that no part outlasts a session (commit with
-this record). A trial of the continuation on the routed shard, with the
-wires of 44 nets removed, kept the other wires and came to 201 and then 146
-markers in its first two passes.
+database written, as in top_route1. The route stage now stops after pass 6
+and saves its routing, and ``make top-routed`` continues from the saved
+routing in parts (``flow/common/route_resume.tcl``), so that no part
+outlasts a session. Trials of the continuation on a copy of the routed
+shard (scripts of the commit with this record, except where said):
+
+* With the wires of 44 nets removed, an ad-hoc session kept the other
+  wires and left 201 and then 146 markers in its first two passes.
+* From the clean routing, pass 0 also left 146 markers, so the router's
+  first pass reroutes a good deal and each part repeats about one pass of
+  work (4 min 46 s on 12 threads for the shard).
+* From the clean routing, passes 0 to 2 stayed at 146 markers and the
+  router then stopped with ``[ERROR DRT-1231] Pin
+  u_queue/g_entry\[5\].write_fields\[21\]$_DFF_P_/SE does not have access
+  point``, on a net the trial had not touched (script before the retry below
+  was added). The script now removes the wires of such a net and runs the
+  part again. With that retry the same trial ran to its end (17 min on 14
+  threads) and wrote its database, but the second attempt left 315, 300
+  and 296 markers in passes 0 to 2.
+
+So the continuation runs and saves its routing, but on the shard it made a
+clean routing worse and did not recover within three passes. Whether the
+top's parts converge is not shown; a part should run at least as many
+passes as the stage (``TOP_RESUME_ITERATIONS`` is 8).
 
 Not run: the finishing stage, GDS, sign-off and the project's own checks of
 the top, since there is no routed database.

@@ -1,24 +1,49 @@
 # Detailed route continued from the saved routing
 
-# The router keeps the wires that it finds and starts again from its first
-# pass, so a route too long for one session is run in parts. Each part
-# writes 5_2_route.odb, and the part that leaves no marker repairs antennas
-# as the flow's own stage does.
+# The router starts from the wires that it finds, but its first pass
+# reroutes enough that a clean shard came out of it with 146 markers, so each
+# part repeats about one pass of work. Each part writes 5_2_route.odb, and
+# the part that leaves no marker repairs antennas as the flow's stage does.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
+# Pins without access
+# A continued route can stop with DRT-1231 on a pin of a net that it did not
+# touch. The wires of that net are removed and the part is run again.
+proc route_part {args} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 10} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            error $message
+        }
+        set net [[$block findITerm $pin] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "route_resume.tcl: wires of [$net getName] removed for $pin"
+    }
+    error "route_resume.tcl: pins without access after $attempt attempts"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
+route_part {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
 set markers [detailed_route_num_drvs]
-puts "route_resume.tcl: $markers markers after $::env(RESUME_ITERATIONS) passes"
+puts "route_resume.tcl: $markers markers after pass $::env(RESUME_ITERATIONS)"
 
 # Antennas
 if {$markers == 0} {
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        detailed_route {*}$route_args
+        route_part {*}$route_args
         incr rounds
     }
     check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

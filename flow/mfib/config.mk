@@ -81,9 +81,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_pre.tcl
 # The detailed route takes longer than one working session (top_route2 was
-# at 572 markers after ten passes and 3 h on 12 threads), so the stage stops
-# after six passes and saves its routing, and make top-routed continues it
-# in parts (route_resume.tcl). Antennas are repaired once no marker is left.
+# at 444 markers after eleven passes and 3 h 50 min on 12 threads). The stage
+# stops after pass 6 (passes count from 0) and saves its routing, and make
+# top-routed continues it in parts (route_resume.tcl). Antennas are repaired
+# once no marker is left.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
