@@ -90,7 +90,9 @@ top-final: top-routed
 # Detailed route in parts
 # The route stage stops after pass DETAILED_ROUTE_END_ITERATION and saves
 # its routing. Each part after it continues from the saved routing up to
-# pass TOP_RESUME_ITERATIONS, until the router leaves no marker.
+# pass TOP_RESUME_ITERATIONS, until the router leaves no marker. Markers
+# left after the last part stay in the layout, so that the finished top
+# goes to sign-off, whose drc and routing checks then fail on them.
 TOP_RESUME_ITERATIONS ?= 8
 TOP_RESUME_PARTS ?= 4
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/mfib/base
@@ -105,7 +107,7 @@ top-routed: top-route
 	@part=0; \
 	while [ ! $(TOP_RESULTS)/5_2_route.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; do \
 		if [ $$part -ge $(TOP_RESUME_PARTS) ]; then \
-			echo "top-routed: markers left after $$part parts, see $(TOP_DRC_REPORT)"; exit 1; \
+			echo "top-routed: markers left after $$part parts, see $(TOP_DRC_REPORT)"; break; \
 		fi; \
 		$(MAKE) top-route-resume || exit 1; \
 		part=$$((part + 1)); \

@@ -104,5 +104,8 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # Finishing
+# The rails of the bottom and top rows get their missing vias before the final
+# report's grid check.
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/edge_rail_vias.tcl
 # The shards' layout is merged into the top's GDS.
 export ADDITIONAL_GDS = $(SHARD_GDS)
