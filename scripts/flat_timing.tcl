@@ -60,6 +60,47 @@ if {$level eq "flat"} {
 # needs the tree propagated while the SDC is read.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+
+# Port budgets of the flat top
+# Read flat, the shards' registers join the mean clock arrival that the top's
+# budgets count from, which moved it from 495 to 678 ps at SS (run
+# top_route3). After the SDC sources the arrival helper, its register list is
+# cut back to the top's own registers, as in a run with the shards as blocks.
+proc top_registers_only {} {
+    if {[info commands ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+            dict for {pin corners} $pins {
+                set name [sta::get_full_name $pin]
+                set inside 0
+                foreach shard $::env(STA_SHARDS) {
+                    if {[string match $shard/* $name]} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        return $found
+    }
+}
+if {$level eq "flat"} {
+    rename source flat_source
+    proc source {args} {
+        set result [uplevel 1 [list flat_source {*}$args]]
+        if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+            top_registers_only
+        }
+        return $result
+    }
+}
 foreach sdc $::env(STA_SDC) {
     read_sdc $sdc
     note "SDC: $sdc"
