@@ -15,11 +15,8 @@ synth = "$top_build/results/asap7/mfib/base/1_2_yosys.v"
 odb = "$top_build/results/asap7/mfib/$top_variant/6_final.odb"
 gds = "$top_build/results/asap7/mfib/$top_variant/6_final.gds"
 
-# The SRAMs sit inside the shards' GDS as empty cells, so at the top they need
-# their LEF to be read as black boxes.
 [[macro]]
 name = "fakeram_256x128"
-lef = "/opt/orfs/flow/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["sim/fakeram_256x128.v"]
 
 [[macro]]

@@ -8,24 +8,23 @@ returns one 28-bit result per lookup exactly 20 cycles after issue. It is
 hardened on ASAP7 at 1.11 GHz (900 ps at SS, 0.63 V, 100 C) as the top `mfib`
 over eight placements of the partition `mfib_shard`.
 
-![The routed shard partition: eight SRAMs in mirrored pairs along the south edge, way slices in the channels between them, queue and select logic in the north-east band next to the pin edge](runs/shard_route2/routing.png)
+![The routed top: eight shard partitions in two columns, the spine between them with the crossbars and the reorder buffers, the port registers along the west edge](runs/top_route3/routing.png)
 
 **Status.** The design is not signed off. The RTL is frozen at commit
 7784f38 (16,872 cells in the shard, 39,406 in the top with the eight shard
 instances; see the plan's RTL freeze section). The full-size RTL passes its
 bench, coverage and mutants in sign-off. The shard partition has been routed
 to GDS, and its own `signoff` run gives SIGNOFF PASS (run shard_route2,
-recorded in `runs/signoff.csv`). The top is placed on a 495.9 x 619.9 um
-outline at +12.6 ps setup at SS (run top_place4). Its clock tree is built
-and balanced, with every shard clock pin fed from the clock pin, and after
-the tree's repair it stood at -11.3 ps setup and -55.9 ps hold on a few
-request inputs (run top_cts5). Its global route has no overflow; repair
-there mended the inputs (+9.2 ps hold), and the stage ended at -20.4 ps
-setup with 79 slew violations, left for the ECO on the routed top (run
-top_route2). Its detailed route came down to 444 markers in eleven passes
-(3 h 50 min on 12 threads) and was stopped at the session's end, so the top
-has no GDS and no sign-off run yet. The route now stops after six passes,
-saves its routing and continues in parts (`make top-routed`). Every open item stands in `signoff/pending`.
+recorded in `runs/signoff.csv`). The top has been routed to GDS and through
+a full `signoff` run (run top_route3). Its detailed route stopped after
+pass 6 with 1,259 markers, nearly all of them in the reorder-buffer fences,
+and the GDS carries them. In that run the top passes its bench on the final
+netlist, equivalence, the RTL comparison, crossings, placement, grid,
+macros, power, the constraint checks and the level check. It misses setup
+by 71.8 ps and hold by 38.8 ps at SS, slew on 1,401 pins, the port skew of
+the scan inputs, static IR drop (3.29% against 2%), routing, DRC and LVS
+(97 shorts), all at the markers or for the ECO, which has not run. Every
+open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,12 +33,20 @@ saves its routing and continues in parts (`make top-routed`). Every open item st
 | Uniform lookups per cycle | at least 3.99 | 3.9995 | bench `workload`, 7784f38 |
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 | bench `hot_shard`, 7784f38 |
 | Coverage (lines, branches) | at least 90% | 100%, 100% | `make test` (coverage), 7784f38 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | `make test` (mutants), 7784f38 |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (29 of 30, 19 of 20) | top_route3 sign-off run, 963c7f9 |
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
 | Top placed setup at SS, 900 ps | within 45 ps | +12.6 ps | top_place4, 047d3ea |
 | Top setup and hold after the tree (flow estimates) | at least 0 | -11.3 ps setup, -55.9 ps hold on a few inputs | top_cts5, 092ade7 |
 | Top global route | no overflow | 0; then -20.4 ps setup, +9.2 ps hold, 79 slew violations (flow estimates) | top_route2, 768cf1c |
-| Top detailed route | no marker | 444 after eleven passes, stopped | top_route2, 768cf1c |
+| Top detailed route | no marker | 1,259 after pass 6, left in the GDS | top_route3, 963c7f9 |
+| Top routed setup at SS | at least 0 | -71.8 ps, 162 endpoints | top_route3, 963c7f9 |
+| Top hold at SS, FF | at least 0 | -38.8 ps, -33.7 ps (scan inputs) | top_route3, 963c7f9 |
+| Top slew | at most 320 ps | 1,401 pins over at SS, worst 618 ps | top_route3, 963c7f9 |
+| Top port-register skew at SS | within 45 ps of the mean | 68.7 ps at the scan inputs' first registers | top_route3, 963c7f9 |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 3.29% VDD, 3.16% VSS | top_route3, 963c7f9 |
+| Top DRC, LVS | clean | 146 DRC markers at the router's markers, and 12,723 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (listed as a tool fault); 97 LVS shorts | top_route3, 963c7f9 |
+| Top bench on the final netlist, equivalence, RTL match | pass | pass | top_route3, 963c7f9 |
+| Flat timing across both levels (own check) | at least 0 | -94.4 ps setup, -38.8 ps hold | `make check-flat-timing`, top_route3 |
 | Shard routed setup at SS | at least 0 | +27.5 ps | shard_route2, a280d30 |
 | Shard hold at FF | at least 0 | +6.0 ps | shard_route2, a280d30 |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps | shard_route2, a280d30 |
@@ -50,9 +57,8 @@ saves its routing and continues in parts (`make top-routed`). Every open item st
 | Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) | top_place4, 047d3ea |
 | Channels between partitions | at most 12 um | 10.8 um (spine 57.2 um) | top_place4, 047d3ea |
 | Routing layers | shard M1-M6, top M1-M7 | as set, checked on the placed databases | top_place1, shard_place2 |
-| SLVT share | at most 28% of cells | 5.6% shard, 4.5% block (top placed) | `make check-slvt CHECK_TOP_STAGE=place`, 5d17b25 |
-| Cells | about 200,000 | 174,000 synthesized (8 x 16,880 + 39,400) | shard_place2, top_place1 |
-| Top IR drop (2.0% share), hold at FF, port skew | as specified | not yet measured (top not routed) | |
+| SLVT share | at most 28% of cells | 5.6% shard, 4.55% block (215,323 cells) | `make check-slvt`, top_route3 |
+| Cells | about 200,000 | 215,323 routed (8 x 20,687 + 49,827); 174,000 synthesized | `make check-slvt`, top_route3 |
 
 Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates. The runs and their records are in `runs/`.
@@ -64,18 +70,40 @@ view and are estimates. The runs and their records are in `runs/`.
   the clock tree had to be rebuilt in groups with the clock gates on the
   register tree (run top_cts3), and the reorder buffers spread to about 42%
   (run top_place4) before the global route converged (run top_route1). The
-  detailed route converges slowly at one spot in each reorder-buffer fence,
-  beside the shard pins where the result crossbar's selects and write data
-  meet the slots (about three quarters of the markers, run top_route2).
-  Spreading the cells there did not help, which points to the wiring into
-  the slots rather than cell density.
-- The project's own checks have run at full size on the shard (scan flush
-  PASS, 2,549 flops; flat timing matches sign-off's shard figures) and on
-  the placed top only (scan flush PASS through 8 chains, four-state run
-  PASS, SLVT 4.5%). On the shard, the SRAM clock pins arrive 130 to 264 ps
-  at TT against 205 to 237 ps at the registers; the check reports this
-  skew and does not judge it, since the specification sets no limit.
-
+  detailed route converges slowly at the mouth of each reorder-buffer fence,
+  where the result crossbar's 160 decoded selects per buffer and the shared
+  write data meet the slots (802 of the 1,259 markers left in run top_route3
+  lie in one 20 x 40 um square there). Spreading the cells did not help
+  (run top_route2). The worst setup paths run through the same selects into
+  the slots' clock gates. Moving the slot decode into each buffer halved the
+  crossbar's lines into the fences at placement in a trial, but it is an RTL
+  change after freeze and has not been routed.
+- The top's supply mesh drops 3.29% on VDD and 3.16% on VSS against its 2%
+  share, worst inside shards where the top's M7 straps feed the shards' M6
+  straps (run top_route3).
+- The scan chains of the top begin on reorder-buffer slot flops behind their
+  clock gates. Those flops miss hold from the scan inputs and break the port
+  skew of the scan ports (run top_route3).
+- The top's drc check reads the SRAMs inside the shards' GDS as empty
+  cells, not as black boxes drawn from their LEF as in the shard's own run,
+  so every via of the shard grid that lands on an SRAM counts as an M4
+  width marker (12,723 in run top_route3). This is a fault of the
+  sign-off command at this level (a 'tool:' row in `signoff/pending`); the
+  shard's own clean drc run stands in for the inside of the shards.
+- The bottom row's rails got their vias from a script after routing
+  (`flow/mfib/edge_rail_vias.tcl`, before the final report), so the router
+  did not see them. They belong in the power grid stage at the next build
+  of the top's floorplan.
+- The project's own checks on the routed top (run top_route3): scan flush
+  PASS through 8 chains (27,267 flops), four-state runs PASS on the RTL and
+  the final netlist, flat timing FAIL (-94.4 ps setup on lane 0 into
+  `u_shard4`'s queue, a path that sign-off times through the shard's view
+  and does not list, and -38.8 ps hold as in sign-off), clock check PASS
+  (51.3 ps clock-pin slew at TT), SLVT 4.55% of 215,323 cells, IR sum FAIL
+  (3.594% against 2.5%). On the shard,
+  the SRAM clock pins arrive 130 to 264 ps at TT against 205 to 237 ps at
+  the registers; the check reports this skew and does not judge it, since
+  the specification sets no limit.
 - The lane broadcast across the shard boundary has little margin: with the
   placed shard's views the top missed by 80 ps (run top_place1), and with the
   routed shard's views it meets by 10 ps (run top_place2).
@@ -100,9 +128,11 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (17 min on
-6 cores at 4466df4): the model's and the own checks' unit tests, `signoff run --only lock,design,bench` at both levels, the shard
-through placement, `signoff run --early` at both levels, and the floorplan
+The test command is `make test`, which CI runs through `.ci/run` (19 min on
+4 cores at 74c68c9): the model's and the own checks' unit tests,
+`signoff run --only lock,design,bench,coverage,mutants` at the top and
+`--only lock,design` at the shard, the shard through placement, the top
+through synthesis, `signoff run --early` at both levels, and the floorplan
 check of the placed shard. Other targets:
 
 | Command | What it does |
@@ -111,7 +141,7 @@ check of the placed shard. Other targets:
 | `make cases` | bench vectors from the reference model (`model/gen_cases.py`) |
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
 | `make shard-place`, `make shard-final` | the shard through placement, or to GDS |
-| `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or to GDS, on the shard's views |
+| `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
 | `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
