@@ -163,3 +163,21 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        The copies stand in their own kept instances, so synthesis cannot
        merge them.
      - ``reset_mid``; placed timing of the top
+   * - C3
+     - Second detailed route of the top (record of top_route2, section
+       Detailed route): 1,431 of the 1,845 markers of pass 5 stood at y 220
+       to 260 um in the west half of the spine, where the south
+       reorder-buffer fence meets the middle fence, and 344 at the same
+       place in the north fence. Each buffer took 160 decoded slot selects
+       from the result crossbar, and all four shared the 224 write-data
+       lines, so 320 selects and the write data left the middle fence within
+       the 57 um spine at each of these places.
+     - serious
+     - The result crossbar keeps only the result registers. Each buffer
+       decodes the registered valid, pipe and slot of the eight shards for
+       its own pipe, which it takes as a parameter, so all four receive the
+       same 64 lines besides the write data. The decode stays between the
+       result register and the slot write, so no cycle changes.
+     - every bench run (each result on its own port at exactly issue plus
+       20); the assertion of ``mfib_rob`` on slots written while valid; the
+       markers of the top's next detailed route (not yet run)

@@ -65,7 +65,7 @@ ORFS_TOP = $(MAKE) -C $(TOP_FLOW_HOME) \
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-image top-route-image top-clean top-clean-views
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-route-image top-clean top-clean-views
 
 top-views: $(TOP_SHARD_VIEWS)
 
@@ -80,6 +80,9 @@ top-place: $(TOP_SHARD_VIEWS)
 
 top-cts: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) cts
+
+top-grt: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) grt
 
 top-route: $(TOP_SHARD_VIEWS)
 	$(ORFS_TOP) route

@@ -15,11 +15,19 @@ foreach inst [$block getInsts] {
 }
 
 # Scan flops
+# Heads and tails must be ungated and outside the reset synchronizer. In
+# top_route3 the heads were reorder-buffer slots behind their clock gates,
+# which broke the scan inputs' port skew by 24 ps and their hold by 39 ps.
+set clock_net [[$block findBTerm clk] getNet]
 set flops {}
+set ends {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
+        if {[[$inst findITerm CLK] getNet] eq $clock_net && ![string match u_reset/* [$inst getName]]} {
+            lappend ends [list $x $y $inst]
+        }
     }
 }
 if {[llength $flops] < 16} {
@@ -34,13 +42,25 @@ if {[llength $flops] < 16} {
 set scan_box [[lindex [[$block findBTerm "scan_en"] getBPins] 0] getBBox]
 set scan_x [$scan_box xMin]
 set scan_y [$scan_box yMin]
-set by_distance [lsort -integer -index 3 [lmap flop $flops {
+set by_distance [lsort -integer -index 3 [lmap flop $ends {
     lassign $flop x y inst
     list $x $y $inst [expr {abs($x - $scan_x) + abs($y - $scan_y)}]
 }]]
+if {[llength $by_distance] < 16} {
+    error "scan_stitch.tcl: [llength $by_distance] ungated scan flops"
+}
 set heads [lmap flop [lrange $by_distance 0 7] {lindex $flop 2}]
 set tails [lmap flop [lrange $by_distance 8 15] {lindex $flop 2}]
-set flops [lsort -integer -index 1 [lmap flop [lrange $by_distance 16 end] {lrange $flop 0 2}]]
+set chain_ends [dict create]
+foreach inst [concat $heads $tails] {
+    dict set chain_ends [$inst getName] 1
+}
+set flops [lsort -integer -index 1 [lmap flop $flops {
+    if {[dict exists $chain_ends [[lindex $flop 2] getName]]} {
+        continue
+    }
+    lrange $flop 0 2
+}]]
 
 # Net on a pin, made when the pin has none
 proc pin_net {block iterm name} {
