@@ -6,6 +6,67 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M4-$::env(MAX_ROUTING_LAYER)
 
+# Repair buffers on both sides of a shard
+# Repair buffers a long net along its straight line, and legalization moves
+# a buffer that lands on a shard into the nearest channel. A net between two
+# such buffers in different channels of one column can then only cross the
+# shard, where the global route of top_route4 found no track and looped for
+# an hour on one such net. Each end of such a net moves along its channel
+# into the spine, which adds no length to the path as a whole.
+if {![info exists ::eco_round]} {
+    set block [ord::get_db_block]
+    set shard_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mfib_shard"} {
+            set box [$inst getBBox]
+            lappend shard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    proc on_shard {x y boxes} {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set gap [ord::microns_to_dbu 3.0]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set ends {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ends [list [$iterm getInst] $x $y]
+        }
+        lassign [lindex $ends 0] inst_a xa ya
+        lassign [lindex $ends 1] inst_b xb yb
+        if {[on_shard $xa $ya $shard_boxes] || [on_shard $xb $yb $shard_boxes]} {
+            continue
+        }
+        foreach box $shard_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$xa < $x0 || $xa > $x1 || $xb < $x0 || $xb > $x1 || min($ya, $yb) > $y0 || max($ya, $yb) < $y1} {
+                continue
+            }
+            set spine_x [expr {$x0 < [[$block getDieArea] xMax] / 2 ? $x1 + $gap : $x0 - $gap}]
+            foreach end $ends {
+                set inst [lindex $end 0]
+                if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isFixed]} {
+                    $inst setLocation $spine_x [lindex $end 2]
+                    incr moved
+                }
+            }
+            puts "global_route_pre.tcl: [$net getName] crossed a shard, its buffers moved to the spine"
+            break
+        }
+    }
+    puts "global_route_pre.tcl: $moved buffers moved off the shard crossings"
+}
+
 # Reorder buffers spread before routing
 # In top_route1 the detailed route left four fifths of its markers in the
 # reorder buffers beside the shard pin bands, where repair and hold buffers
