@@ -27,6 +27,7 @@ top_route1       top       c6b2ea9  det. route +0.06    0        +6.3  0        
 top_cts5         top       092ade7  clock tree -11.3    -172.7   -55.9 n/a      n/a / shard feed from the clock pin
 top_route2       top       768cf1c  det. route -20.4    -36.6    +9.2  0        444 / stopped in pass 11
 top_route3       top       963c7f9  GDS        -71.8    -2,577   -38.8 0        146 / 1,259 markers left, signoff
+top_ir1          top       963c7f9  IR trials  n/a      n/a      n/a   n/a      top_route3 regridded: 1.51% VDD, 1.26% VSS
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
