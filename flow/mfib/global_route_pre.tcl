@@ -67,6 +67,23 @@ if {![info exists ::eco_round]} {
     puts "global_route_pre.tcl: $moved buffers moved off the shard crossings"
 }
 
+# Gated clock nets without the tree's rule
+# The tree builder gives each clock gate's output the root rule of double
+# width and spacing. In top_route4 the global route kept overflowing at the
+# mouths of the reorder-buffer fences, among 80 slot gates, and took the rule
+# off those nets one in each round of 30 iterations. These short nets now
+# route without it from the start, and the main tree keeps it.
+if {![info exists ::eco_round]} {
+    set relaxed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [string match *gated_clk* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr relaxed
+        }
+    }
+    puts "global_route_pre.tcl: rule taken off $relaxed gated clock nets"
+}
+
 # Reorder buffers spread before routing
 # In top_route1 the detailed route left four fifths of its markers in the
 # reorder buffers beside the shard pin bands, where repair and hold buffers
