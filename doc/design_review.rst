@@ -173,11 +173,13 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        lines, so 320 selects and the write data left the middle fence within
        the 57 um spine at each of these places.
      - serious
-     - The result crossbar keeps only the result registers. Each buffer
-       decodes the registered valid, pipe and slot of the eight shards for
-       its own pipe, which it takes as a parameter, so all four receive the
-       same 64 lines besides the write data. The decode stays between the
-       result register and the slot write, so no cycle changes.
-     - every bench run (each result on its own port at exactly issue plus
-       20); the assertion of ``mfib_rob`` on slots written while valid; the
-       markers of the top's next detailed route (not yet run)
+     - Open. Moving the pipe and slot decode into each buffer (64 shared
+       lines in place of 160 selects) was built and placed in run
+       top_route4. It put 27% more cells into the south fence (12,937
+       against 10,214), and the global route then kept 120 to 170 overflows
+       at the same place, where top_route3's had converged, so the RTL went
+       back to the frozen version. Spreading the buffers over their whole
+       fence by a lower placement density cost about 110 ps of setup on the
+       ready loop between the strip and the spine,
+       and placement blockages over the mouth stopped the placer (GPL-0305).
+     - the markers of the top's next detailed route

@@ -31,10 +31,8 @@ Unit                         Content
 ``mfib_config``              configuration decode, staging and seed registers
 ``mfib_hash`` (4)            shard tags of the buffer entries, per seed
 ``mfib_request_xbar``        credit copies, round-robin grant, issue lanes
-``mfib_result_xbar``         result register per shard, read by all four reorder
-                             buffers
-``mfib_rob`` (4)             decode of each result's pipe and slot, 20-slot
-                             reorder buffer, release and output register
+``mfib_result_xbar``         result register per shard
+``mfib_rob`` (4)             20-slot reorder buffer, release and output register
 ``mfib_reset``               reset synchronizer and distribution
 ``mfib_shard`` (8)           queue, access, ``WAYS`` way slices, select
 ============================ ======================================================
@@ -320,8 +318,3 @@ starting utilization (51.6% placed), and the top's 495.9 x 619.9 um outline
 from the shard columns, the strip and the spine at 1.25:1. From here on an
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
-
-Since freeze the decode of each result's pipe and slot has moved from the
-result crossbar into the reorder buffers, for the reason given in the Design
-review (item C3). The top then synthesizes to 43,023 cells, because each
-buffer's write multiplexers now take in the decode.

@@ -70,9 +70,7 @@ module mfib (
     logic [7:0][4:0]       result_slot;
     logic [7:0][27:0]      result_data;
     logic [7:0]            init_done;
-    logic [7:0]            write_valid;
-    logic [7:0][1:0]       write_pipe;
-    logic [7:0][4:0]       write_slot;
+    logic [3:0][7:0][19:0] rob_select;
     logic [7:0][27:0]      write_data;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]            shard_scan_out;
@@ -457,70 +455,52 @@ module mfib (
         .result_pipe  (result_pipe),
         .result_slot  (result_slot),
         .result_data  (result_data),
-        .write_valid  (write_valid),
-        .write_pipe   (write_pipe),
-        .write_slot   (write_slot),
+        .write_select (rob_select),
         .write_data   (write_data)
     );
 
-    mfib_rob #(
-        .PIPE (0)
-    ) u_rob0 (
-        .clk         (clk),
-        .strip_rst_n (strip_rst_n[0]),
-        .rst_n       (spine_rst_n[0]),
-        .scan_en     (scan_en),
-        .write_valid (write_valid),
-        .write_pipe  (write_pipe),
-        .write_slot  (write_slot),
-        .write_data  (write_data),
-        .res_valid   (res0_valid),
-        .res_data    (res0_data)
+    mfib_rob u_rob0 (
+        .clk          (clk),
+        .strip_rst_n  (strip_rst_n[0]),
+        .rst_n        (spine_rst_n[0]),
+        .scan_en      (scan_en),
+        .write_select (rob_select[0]),
+        .write_data   (write_data),
+        .res_valid    (res0_valid),
+        .res_data     (res0_data)
     );
 
-    mfib_rob #(
-        .PIPE (1)
-    ) u_rob1 (
-        .clk         (clk),
-        .strip_rst_n (strip_rst_n[1]),
-        .rst_n       (spine_rst_n[1]),
-        .scan_en     (scan_en),
-        .write_valid (write_valid),
-        .write_pipe  (write_pipe),
-        .write_slot  (write_slot),
-        .write_data  (write_data),
-        .res_valid   (res1_valid),
-        .res_data    (res1_data)
+    mfib_rob u_rob1 (
+        .clk          (clk),
+        .strip_rst_n  (strip_rst_n[1]),
+        .rst_n        (spine_rst_n[1]),
+        .scan_en      (scan_en),
+        .write_select (rob_select[1]),
+        .write_data   (write_data),
+        .res_valid    (res1_valid),
+        .res_data     (res1_data)
     );
 
-    mfib_rob #(
-        .PIPE (2)
-    ) u_rob2 (
-        .clk         (clk),
-        .strip_rst_n (strip_rst_n[2]),
-        .rst_n       (spine_rst_n[2]),
-        .scan_en     (scan_en),
-        .write_valid (write_valid),
-        .write_pipe  (write_pipe),
-        .write_slot  (write_slot),
-        .write_data  (write_data),
-        .res_valid   (res2_valid),
-        .res_data    (res2_data)
+    mfib_rob u_rob2 (
+        .clk          (clk),
+        .strip_rst_n  (strip_rst_n[2]),
+        .rst_n        (spine_rst_n[2]),
+        .scan_en      (scan_en),
+        .write_select (rob_select[2]),
+        .write_data   (write_data),
+        .res_valid    (res2_valid),
+        .res_data     (res2_data)
     );
 
-    mfib_rob #(
-        .PIPE (3)
-    ) u_rob3 (
-        .clk         (clk),
-        .strip_rst_n (strip_rst_n[3]),
-        .rst_n       (spine_rst_n[3]),
-        .scan_en     (scan_en),
-        .write_valid (write_valid),
-        .write_pipe  (write_pipe),
-        .write_slot  (write_slot),
-        .write_data  (write_data),
-        .res_valid   (res3_valid),
-        .res_data    (res3_data)
+    mfib_rob u_rob3 (
+        .clk          (clk),
+        .strip_rst_n  (strip_rst_n[3]),
+        .rst_n        (spine_rst_n[3]),
+        .scan_en      (scan_en),
+        .write_select (rob_select[3]),
+        .write_data   (write_data),
+        .res_valid    (res3_valid),
+        .res_data     (res3_data)
     );
 
 endmodule

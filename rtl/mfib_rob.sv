@@ -1,28 +1,22 @@
 // Reorder buffer of one pipe
 //
-// A request issued in cycle t owns slot t mod 20. Its result leaves the result
-// crossbar's registers between t + 7 and t + 14 with its pipe and slot number, and
-// the buffer of that pipe writes it into the slot. In cycle u the release side reads
-// and clears slot (u - 18) mod 20, so every result leaves the output register on the
-// port exactly 20 cycles after its issue.
-module mfib_rob #(
-    parameter int PIPE = 0
-) (
+// A request issued in cycle t owns slot t mod 20, and its result is written there by
+// the result crossbar between t + 7 and t + 14. In cycle u the release side reads and
+// clears slot (u - 18) mod 20, so every result leaves the output register on the port
+// exactly 20 cycles after its issue.
+module mfib_rob (
     input  logic             clk,
     input  logic             strip_rst_n,
     input  logic             rst_n,
     input  logic             scan_en,
 
-    input  logic [7:0]       write_valid,
-    input  logic [7:0][1:0]  write_pipe,
-    input  logic [7:0][4:0]  write_slot,
+    input  logic [7:0][19:0] write_select,
     input  logic [7:0][27:0] write_data,
 
     output logic             res_valid,
     output logic [27:0]      res_data
 );
 
-    logic [7:0][19:0]  write_select;
     logic [19:0]       slot_write;
     logic [19:0]       slot_valid;
     logic [19:0][27:0] slot_data;
@@ -31,14 +25,6 @@ module mfib_rob #(
     logic              release_valid;
     logic [27:0]       release_data;
     logic [27:0]       release_input;
-
-    // Pipe and slot decode
-    // The decode stands in the buffer and not in the result crossbar, so that the
-    // fence takes the 64 valid, pipe and slot lines that all four buffers share, in
-    // place of 160 selects of its own.
-    for (genvar s = 0; s < 8; s++) begin : g_shard
-        assign write_select[s] = (write_valid[s] && write_pipe[s] == 2'(PIPE)) ? 20'd1 << write_slot[s] : '0;
-    end
 
     // Slot writes, at most one shard per slot
     for (genvar k = 0; k < 20; k++) begin : g_slot
