@@ -28,6 +28,8 @@ top_cts5         top       092ade7  clock tree -11.3    -172.7   -55.9 n/a      
 top_route2       top       768cf1c  det. route -20.4    -36.6    +9.2  0        444 / stopped in pass 11
 top_route3       top       963c7f9  GDS        -71.8    -2,577   -38.8 0        146 / 1,259 markers left, signoff
 top_ir1          top       963c7f9  IR trials  n/a      n/a      n/a   n/a      top_route3 regridded: 1.51% VDD, 1.26% VSS
+top_route4       top       a008643  global rt  -6.4     -81.1    -15.3 126      n/a / stopped; decode in the buffers, taken back
+top_place5       top       c8a41c0  global rt  -98.1    -489.1   -69.8 2,606    n/a / density 0.33, stopped
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

@@ -24,7 +24,9 @@ macros, power, the constraint checks and the level check. It misses setup
 by 71.8 ps and hold by 38.8 ps at SS, slew on 1,401 pins, the port skew of
 the scan inputs, static IR drop (3.29% against 2%), routing, DRC and LVS
 (97 shorts), all at the markers or for the ECO, which has not run. Every
-open item stands in `signoff/pending`.
+open item stands in `signoff/pending`. Since that run the top's grid, the
+ends of its scan chains and its global-route preparation have changed
+(runs top_ir1 and top_route4), and the top has not been routed again.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ open item stands in `signoff/pending`.
 | Top hold at SS, FF | at least 0 | -38.8 ps, -33.7 ps (scan inputs) | top_route3, 963c7f9 |
 | Top slew | at most 320 ps | 1,401 pins over at SS, worst 618 ps | top_route3, 963c7f9 |
 | Top port-register skew at SS | within 45 ps of the mean | 68.7 ps at the scan inputs' first registers | top_route3, 963c7f9 |
-| Top static IR drop | at most 2.0% (its share of 2.5%) | 3.29% VDD, 3.16% VSS | top_route3, 963c7f9 |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 3.29% VDD, 3.16% VSS; 1.51%, 1.26% with the present grid laid over that layout (estimate) | top_route3, 963c7f9; top_ir1, 960b03b |
 | Top DRC, LVS | clean | 146 DRC markers at the router's markers, and 12,723 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (listed as a tool fault); 97 LVS shorts | top_route3, 963c7f9 |
 | Top bench on the final netlist, equivalence, RTL match | pass | pass | top_route3, 963c7f9 |
 | Flat timing across both levels (own check) | at least 0 | -94.4 ps setup, -38.8 ps hold | `make check-flat-timing`, top_route3 |
@@ -75,15 +77,24 @@ view and are estimates. The runs and their records are in `runs/`.
   write data meet the slots (802 of the 1,259 markers left in run top_route3
   lie in one 20 x 40 um square there). Spreading the cells did not help
   (run top_route2). The worst setup paths run through the same selects into
-  the slots' clock gates. Moving the slot decode into each buffer halved the
-  crossbar's lines into the fences at placement in a trial, but it is an RTL
-  change after freeze and has not been routed.
-- The top's supply mesh drops 3.29% on VDD and 3.16% on VSS against its 2%
-  share, worst inside shards where the top's M7 straps feed the shards' M6
-  straps (run top_route3).
-- The scan chains of the top begin on reorder-buffer slot flops behind their
-  clock gates. Those flops miss hold from the scan inputs and break the port
-  skew of the scan ports (run top_route3).
+  the slots' clock gates. Moving the slot decode into each buffer was
+  built in run top_route4: it put a quarter more cells into the fences, the
+  global route then overflowed at the same place, and the RTL went back to
+  the frozen version. A lower placement density cost 110 ps of setup, and
+  the placer stopped on placement blockages over the mouth (run top_route4).
+  The top since commit e0955bc moves repair buffers off shard crossings and
+  routes gated clock nets without the tree's double width, which removed
+  the other global-route overflow of top_route4.
+- The routed top's supply mesh drops 3.29% on VDD and 3.16% on VSS against
+  its 2% share, worst at the shards, whose current reaches the M9 straps
+  through 10.8 um of M7 and 21.6 um of M8 (run top_route3). The grid now
+  adds M7 and M8 straps over the shards, which read 1.51% and 1.26% laid
+  over that layout (run top_ir1, an estimate until a top is routed with
+  it).
+- In run top_route3 the scan chains began on reorder-buffer slot flops
+  behind their clock gates, which missed hold from the scan inputs and broke
+  the port skew of the scan ports. Chains now begin and end on ungated flops
+  (commit c8a41c0); no routed top has this yet.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
