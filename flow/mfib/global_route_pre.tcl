@@ -11,8 +11,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # a buffer that lands on a shard into the nearest channel. A net between two
 # such buffers in different channels of one column can then only cross the
 # shard, where the global route of top_route4 found no track and looped for
-# an hour on one such net. Each end of such a net moves along its channel
-# into the spine, which adds no length to the path as a whole.
+# an hour on one such net. The load buffer of such a net moves into its
+# driver's channel, and so on down the chain, until the chain reaches the
+# spine along one channel. Moving both ends into the spine instead doubled
+# back on the rest of the chain and cost 60 ps (run top_route5).
 if {![info exists ::eco_round]} {
     set block [ord::get_db_block]
     set shard_boxes {}
@@ -22,49 +24,47 @@ if {![info exists ::eco_round]} {
             lappend shard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    proc on_shard {x y boxes} {
+    proc crossed_shard {xa ya xb yb boxes} {
         foreach box $boxes {
             lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            if {$xa >= $x0 && $xa <= $x1 && $xb >= $x0 && $xb <= $x1 && min($ya, $yb) <= $y0 && max($ya, $yb) >= $y1} {
                 return 1
             }
         }
         return 0
     }
-    set gap [ord::microns_to_dbu 3.0]
     set moved 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
-            continue
-        }
-        set ends {}
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend ends [list [$iterm getInst] $x $y]
-        }
-        lassign [lindex $ends 0] inst_a xa ya
-        lassign [lindex $ends 1] inst_b xb yb
-        if {[on_shard $xa $ya $shard_boxes] || [on_shard $xb $yb $shard_boxes]} {
-            continue
-        }
-        foreach box $shard_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$xa < $x0 || $xa > $x1 || $xb < $x0 || $xb > $x1 || min($ya, $yb) > $y0 || max($ya, $yb) < $y1} {
+    for {set round 0} {$round < 20} {incr round} {
+        set found 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
                 continue
             }
-            set spine_x [expr {$x0 < [[$block getDieArea] xMax] / 2 ? $x1 + $gap : $x0 - $gap}]
-            foreach end $ends {
-                set inst [lindex $end 0]
-                if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isFixed]} {
-                    $inst setLocation $spine_x [lindex $end 2]
-                    incr moved
+            set driver ""
+            set load ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    set load [$iterm getInst]
                 }
             }
-            puts "global_route_pre.tcl: [$net getName] crossed a shard, its buffers moved to the spine"
+            if {$driver eq "" || $load eq "" || ![regexp {^BUF} [[$load getMaster] getName]] || [$load isFixed]} {
+                continue
+            }
+            lassign [$driver getLocation] xa ya
+            lassign [$load getLocation] xb yb
+            if {[crossed_shard $xa $ya $xb $yb $shard_boxes]} {
+                $load setLocation $xb $ya
+                incr moved
+                incr found
+            }
+        }
+        if {!$found} {
             break
         }
     }
-    puts "global_route_pre.tcl: $moved buffers moved off the shard crossings"
+    puts "global_route_pre.tcl: $moved buffers moved into their drivers' channels in $round rounds"
 }
 
 # Gated clock nets without the tree's rule
