@@ -30,6 +30,8 @@ top_route3       top       963c7f9  GDS        -71.8    -2,577   -38.8 0        
 top_ir1          top       963c7f9  IR trials  n/a      n/a      n/a   n/a      top_route3 regridded: 1.51% VDD, 1.26% VSS
 top_route4       top       a008643  global rt  -6.4     -81.1    -15.3 126      n/a / stopped; decode in the buffers, taken back
 top_place5       top       c8a41c0  global rt  -98.1    -489.1   -69.8 2,606    n/a / density 0.33, stopped
+top_route5       top       411b024  global rt  -200.7   -2,102   +8.3  0        n/a / new grid; kept for the detailed route
+top_place6       top       e944ef1  global rt  -18.0    -1,154   -68.2 32,717   n/a / buffers spread after placement, not kept
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

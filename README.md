@@ -26,7 +26,8 @@ the scan inputs, static IR drop (3.29% against 2%), routing, DRC and LVS
 (97 shorts), all at the markers or for the ECO, which has not run. Every
 open item stands in `signoff/pending`. Since that run the top's grid, the
 ends of its scan chains and its global-route preparation have changed
-(runs top_ir1 and top_route4), and the top has not been routed again.
+(runs top_ir1, top_route4 and top_route5), and the top has not been
+detailed-routed again.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ ends of its scan chains and its global-route preparation have changed
 | Shard placed setup at SS, 900 ps | within 45 ps | +28.3 ps | shard_place2, 7784f38 |
 | Top placed setup at SS, 900 ps | within 45 ps | +12.6 ps | top_place4, 047d3ea |
 | Top setup and hold after the tree (flow estimates) | at least 0 | -11.3 ps setup, -55.9 ps hold on a few inputs | top_cts5, 092ade7 |
-| Top global route | no overflow | 0; then -20.4 ps setup, +9.2 ps hold, 79 slew violations (flow estimates) | top_route2, 768cf1c |
+| Top global route | no overflow | 0 after 16 iterations; then -200.7 ps setup, +8.3 ps hold (flow estimates) | top_route5, 411b024 |
 | Top detailed route | no marker | 1,259 after pass 6, left in the GDS | top_route3, 963c7f9 |
 | Top routed setup at SS | at least 0 | -71.8 ps, 162 endpoints | top_route3, 963c7f9 |
 | Top hold at SS, FF | at least 0 | -38.8 ps, -33.7 ps (scan inputs) | top_route3, 963c7f9 |
@@ -82,9 +83,13 @@ view and are estimates. The runs and their records are in `runs/`.
   global route then overflowed at the same place, and the RTL went back to
   the frozen version. A lower placement density cost 110 ps of setup, and
   the placer stopped on placement blockages over the mouth (run top_route4).
-  The top since commit e0955bc moves repair buffers off shard crossings and
-  routes gated clock nets without the tree's double width, which removed
-  the other global-route overflow of top_route4.
+  The top since commit 411b024 keeps chains of repair buffers out of shard
+  crossings and routes gated clock nets without the tree's double width.
+  With the frozen RTL and the new grid its global route converges with no
+  overflow (run top_route5), but the stage ends 200.7 ps short of setup at
+  SS on pipe 0's path into `u_hash0`, through one slow net from the
+  channel south of `u_shard1` to the spine, so its detailed route has not
+  been started.
 - The routed top's supply mesh drops 3.29% on VDD and 3.16% on VSS against
   its 2% share, worst at the shards, whose current reaches the M9 straps
   through 10.8 um of M7 and 21.6 um of M8 (run top_route3). The grid now
@@ -152,7 +157,7 @@ check of the placed shard. Other targets:
 | `make cases` | bench vectors from the reference model (`model/gen_cases.py`) |
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
 | `make shard-place`, `make shard-final` | the shard through placement, or to GDS |
-| `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
 | `make signoff` | both levels to GDS, `signoff run` at each, then the project's own checks |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
