@@ -145,7 +145,7 @@ view and are estimates. The runs and their records are in `runs/`.
 ## Using the repository
 
 The test command is `make test`, which CI runs through `.ci/run` (19 min on
-4 cores at 74c68c9): the model's and the own checks' unit tests,
+6 cores at ef931e9): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
