@@ -59,3 +59,9 @@ min = 3.99
 [[goal]]
 figure = "bench_hot_shard_lookups_per_cycle"
 min = 0.99
+
+# Outline of the top at 1.25:1 around eight partitions at 52% starting
+# utilization, as frozen with the RTL: 495.9 x 619.9 um.
+[[goal]]
+figure = "die_area_um2"
+max = 307500

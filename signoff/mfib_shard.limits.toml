@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline of the partition at the specification's 52% starting utilization,
+# as frozen with the RTL: 209.4 x 133.9 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28100
