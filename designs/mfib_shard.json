@@ -36,7 +36,7 @@
       "rtl/mfib_hash.sv",
       "rtl/mfib_config.sv",
       "rtl/mfib_request_xbar.sv",
-      "rtl/mfib_result_xbar.sv",
+      "rtl/mfib_result_store.sv",
       "rtl/mfib_rob.sv",
       "rtl/mfib.sv",
       "tb/mfib_tb.sv"

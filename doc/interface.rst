@@ -218,14 +218,17 @@ the pipe after the last one granted. The shard keeps its own copy of
 enqueues the requests of one cycle in that same order. So within one cycle,
 the order of service is the grant order.
 
-The reorder buffer
-~~~~~~~~~~~~~~~~~~
+Result stores and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pipe's reorder buffer has 20 slots. A request issued in cycle ``t`` owns
-slot ``t mod 20`` of its pipe. Its result is written into that slot between
-``t + 7`` and ``t + 14``. In cycle ``u`` the release side reads slot
-``(u - 18) mod 20``. A result found there goes to the release register and
-then to the output register, and appears on the port in ``u + 2``.
+A request issued in cycle ``t`` is tagged with its pipe and the slot
+``t mod 20``. Its result is registered beside its shard between ``t + 6`` and
+``t + 13`` and written into that shard's result store in the next cycle. A
+store has 13 entries, written in turn one per cycle, and each holds a result
+with its tags until its release. In cycle ``u`` every pipe releases the result
+tagged with its pipe and slot ``(u - 18) mod 20``, which exactly one store
+holds. It goes to the pipe's release register and then to the output
+register, and appears on the port in ``u + 2``.
 
 Throughput
 ~~~~~~~~~~

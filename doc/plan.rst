@@ -31,8 +31,10 @@ Unit                         Content
 ``mfib_config``              configuration decode, staging and seed registers
 ``mfib_hash`` (4)            shard tags of the buffer entries, per seed
 ``mfib_request_xbar``        credit copies, round-robin grant, issue lanes
-``mfib_result_xbar``         result register per shard
-``mfib_rob`` (4)             20-slot reorder buffer, release and output register
+``mfib_result_store`` (8)    result register and 13-entry result store beside
+                             each shard's result pins
+``mfib_rob`` (4)             release of one pipe from the eight stores, release
+                             and output register
 ``mfib_reset``               reset synchronizer and distribution
 ``mfib_shard`` (8)           queue, access, ``WAYS`` way slices, select
 ============================ ======================================================
@@ -71,14 +73,14 @@ c4     dequeue, bucket hash into the access register      shard
 c5     SRAM address and control to the macros             shard
 c6     SRAM read, syndrome and correction per way          way slice
 c7     key compare, priority select, result register      shard
-c8     result register                                    spine
-c9     reorder-buffer write                               spine
+c8     result register                                    spine, at the shard
+c9     result store write                                 spine, at the shard
 c10    release register (at the earliest)                 spine
 c11    output register (at the earliest)                  west strip
 ====== ================================================== ==============
 
 The uncontended path is 12 cycles from handshake to port, the most
-allowed, so no stage can be added. The reorder buffer holds every result until exactly 20 cycles after
+allowed, so no stage can be added. The result store holds every result until exactly 20 cycles after
 issue, so the result of an uncontended lookup is on its port in c22.
 
 Derived sizes
@@ -106,18 +108,32 @@ round-robin pointers and the release deadline at a reduced size (two pipes,
 two shards, two credits), where a deliberately wrong credit formula or a
 release one cycle early is caught with a counterexample.
 
-Reorder buffer
-~~~~~~~~~~~~~~
+Result stores
+~~~~~~~~~~~~~
 
-A result reaches the reorder buffer seven cycles after issue, plus its
-queue wait of up to seven, so it is written by issue plus 14 (plus 13 with the
-tighter bound above). The release side reads the slot at issue plus 18, which
-leaves four cycles of margin, then the
-release and output registers put it on the port at issue plus 20. A slot is
-reused by the issue 20 cycles later, whose result cannot arrive before issue
-plus 27. Twenty slots per pipe, indexed by the issue cycle modulo 20, cover
-the whole window with one slot per cycle, so up to eight results (one per
-shard) can be written into distinct slots of one buffer in one cycle.
+Each pipe releases its results in issue order, but they come from eight
+shards. We keep every result beside the shard that produced it, tagged with
+its pipe and its issue slot (issue cycle modulo 20), and let each pipe's
+release OR the eight stores, so that only the released results travel along
+the spine: 4 x 29 wires, in place of a crossbar that took every shard's
+result to every slot of every pipe.
+
+A result is registered beside its shard six cycles after issue, plus its
+queue wait of up to seven, and written into the store a cycle later, so it
+is stored by issue plus 14 (plus 13 with the tighter bound above). In cycle
+``u`` every pipe releases slot ``(u - 18) mod 20``, which the stores look up
+by tag a cycle ahead, in ``u - 1``. This leaves three cycles of margin, and the
+release and output registers put the result on the port at issue plus 20.
+
+A shard returns at most one result per cycle, so the store writes its
+entries in turn, one step per cycle whether or not a result comes. An entry
+written at issue plus 7 at the earliest is released at issue plus 18, and
+its turn comes again 13 cycles after its write, at issue plus 20, two
+cycles after the release. The least that fits is 11 entries: the bench passes
+with 11 and fails with 10, where an entry is written before its release. Several pipes can release from one store in the same
+cycle (each pipe issued to that shard in the same cycle), and the (pipe,
+slot) tag is unique among the results held, since a pipe reuses a slot only
+20 cycles after its last issue into it.
 
 Holding buffer and ready
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +188,8 @@ Top
 
 The shards stand in two columns of four. The west column is placed R0 and the
 east column MY, so every shard's pin edge faces a central spine about 57 um
-wide that holds the crossbars, credit copies and reorder buffers. The lanes
+wide that holds the request crossbar, credit copies, result stores and release
+logic. The lanes
 run north and south in the spine on vertical layers, and no wide bus crosses
 a shard.
 

@@ -70,8 +70,11 @@ module mfib (
     logic [7:0][4:0]       result_slot;
     logic [7:0][27:0]      result_data;
     logic [7:0]            init_done;
-    logic [3:0][7:0][19:0] rob_select;
-    logic [7:0][27:0]      write_data;
+    logic [7:0]            store_rst_n;
+    logic [7:0][3:0]       store_valid;
+    logic [7:0][3:0][27:0] store_data;
+    logic [3:0][7:0]       release_valid;
+    logic [3:0][7:0][27:0] release_data;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]            shard_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -89,6 +92,7 @@ module mfib (
         .strip_rst_n    (strip_rst_n),
         .spine_rst_n    (spine_rst_n),
         .crossbar_rst_n (crossbar_rst_n),
+        .store_rst_n    (store_rst_n),
         .shard_rst_n    (shard_rst_n),
         .initialized    (initialized)
     );
@@ -447,60 +451,149 @@ module mfib (
         .scan_out     (shard_scan_out[7])
     );
 
-    // Results
-    mfib_result_xbar u_result_xbar (
-        .clk          (clk),
-        .rst_n        (crossbar_rst_n),
-        .result_valid (result_valid),
-        .result_pipe  (result_pipe),
-        .result_slot  (result_slot),
-        .result_data  (result_data),
-        .write_select (rob_select),
-        .write_data   (write_data)
+    // Result stores, one beside each shard's result pins
+    mfib_result_store u_store0 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[0]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[0]),
+        .result_pipe   (result_pipe[0]),
+        .result_slot   (result_slot[0]),
+        .result_data   (result_data[0]),
+        .release_valid (store_valid[0]),
+        .release_data  (store_data[0])
     );
 
+    mfib_result_store u_store1 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[1]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[1]),
+        .result_pipe   (result_pipe[1]),
+        .result_slot   (result_slot[1]),
+        .result_data   (result_data[1]),
+        .release_valid (store_valid[1]),
+        .release_data  (store_data[1])
+    );
+
+    mfib_result_store u_store2 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[2]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[2]),
+        .result_pipe   (result_pipe[2]),
+        .result_slot   (result_slot[2]),
+        .result_data   (result_data[2]),
+        .release_valid (store_valid[2]),
+        .release_data  (store_data[2])
+    );
+
+    mfib_result_store u_store3 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[3]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[3]),
+        .result_pipe   (result_pipe[3]),
+        .result_slot   (result_slot[3]),
+        .result_data   (result_data[3]),
+        .release_valid (store_valid[3]),
+        .release_data  (store_data[3])
+    );
+
+    mfib_result_store u_store4 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[4]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[4]),
+        .result_pipe   (result_pipe[4]),
+        .result_slot   (result_slot[4]),
+        .result_data   (result_data[4]),
+        .release_valid (store_valid[4]),
+        .release_data  (store_data[4])
+    );
+
+    mfib_result_store u_store5 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[5]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[5]),
+        .result_pipe   (result_pipe[5]),
+        .result_slot   (result_slot[5]),
+        .result_data   (result_data[5]),
+        .release_valid (store_valid[5]),
+        .release_data  (store_data[5])
+    );
+
+    mfib_result_store u_store6 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[6]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[6]),
+        .result_pipe   (result_pipe[6]),
+        .result_slot   (result_slot[6]),
+        .result_data   (result_data[6]),
+        .release_valid (store_valid[6]),
+        .release_data  (store_data[6])
+    );
+
+    mfib_result_store u_store7 (
+        .clk           (clk),
+        .rst_n         (store_rst_n[7]),
+        .scan_en       (scan_en),
+        .result_valid  (result_valid[7]),
+        .result_pipe   (result_pipe[7]),
+        .result_slot   (result_slot[7]),
+        .result_data   (result_data[7]),
+        .release_valid (store_valid[7]),
+        .release_data  (store_data[7])
+    );
+
+    // Release of each pipe from the eight stores
+    for (genvar p = 0; p < 4; p++) begin : g_release
+        for (genvar s = 0; s < 8; s++) begin : g_store
+            assign release_valid[p][s] = store_valid[s][p];
+            assign release_data[p][s] = store_data[s][p];
+        end
+    end
+
     mfib_rob u_rob0 (
-        .clk          (clk),
-        .strip_rst_n  (strip_rst_n[0]),
-        .rst_n        (spine_rst_n[0]),
-        .scan_en      (scan_en),
-        .write_select (rob_select[0]),
-        .write_data   (write_data),
-        .res_valid    (res0_valid),
-        .res_data     (res0_data)
+        .clk         (clk),
+        .strip_rst_n (strip_rst_n[0]),
+        .rst_n       (spine_rst_n[0]),
+        .store_valid (release_valid[0]),
+        .store_data  (release_data[0]),
+        .res_valid   (res0_valid),
+        .res_data    (res0_data)
     );
 
     mfib_rob u_rob1 (
-        .clk          (clk),
-        .strip_rst_n  (strip_rst_n[1]),
-        .rst_n        (spine_rst_n[1]),
-        .scan_en      (scan_en),
-        .write_select (rob_select[1]),
-        .write_data   (write_data),
-        .res_valid    (res1_valid),
-        .res_data     (res1_data)
+        .clk         (clk),
+        .strip_rst_n (strip_rst_n[1]),
+        .rst_n       (spine_rst_n[1]),
+        .store_valid (release_valid[1]),
+        .store_data  (release_data[1]),
+        .res_valid   (res1_valid),
+        .res_data    (res1_data)
     );
 
     mfib_rob u_rob2 (
-        .clk          (clk),
-        .strip_rst_n  (strip_rst_n[2]),
-        .rst_n        (spine_rst_n[2]),
-        .scan_en      (scan_en),
-        .write_select (rob_select[2]),
-        .write_data   (write_data),
-        .res_valid    (res2_valid),
-        .res_data     (res2_data)
+        .clk         (clk),
+        .strip_rst_n (strip_rst_n[2]),
+        .rst_n       (spine_rst_n[2]),
+        .store_valid (release_valid[2]),
+        .store_data  (release_data[2]),
+        .res_valid   (res2_valid),
+        .res_data    (res2_data)
     );
 
     mfib_rob u_rob3 (
-        .clk          (clk),
-        .strip_rst_n  (strip_rst_n[3]),
-        .rst_n        (spine_rst_n[3]),
-        .scan_en      (scan_en),
-        .write_select (rob_select[3]),
-        .write_data   (write_data),
-        .res_valid    (res3_valid),
-        .res_data     (res3_data)
+        .clk         (clk),
+        .strip_rst_n (strip_rst_n[3]),
+        .rst_n       (spine_rst_n[3]),
+        .store_valid (release_valid[3]),
+        .store_data  (release_data[3]),
+        .res_valid   (res3_valid),
+        .res_data    (res3_data)
     );
 
 endmodule

@@ -11,6 +11,7 @@ module mfib_reset (
     output logic [3:0] strip_rst_n,
     output logic [3:0] spine_rst_n,
     output logic       crossbar_rst_n,
+    output logic [7:0] store_rst_n,
     output logic [7:0] shard_rst_n,
     output logic       initialized
 );
@@ -47,6 +48,16 @@ module mfib_reset (
         .rst_n_in  (port_rst_n),
         .rst_n_out (crossbar_rst_n)
     );
+
+    // Result stores, on the same stage as the crossbars, since their release slot
+    // counts in step with the issue slot
+    for (genvar s = 0; s < 8; s++) begin : g_store
+        mfib_reset_stage u_store (
+            .clk       (clk),
+            .rst_n_in  (port_rst_n),
+            .rst_n_out (store_rst_n[s])
+        );
+    end
 
     // Shards
     for (genvar s = 0; s < 8; s++) begin : g_shard
