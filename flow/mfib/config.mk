@@ -51,6 +51,9 @@ export CORE_AREA := $(DIE_AREA)
 # Floorplan
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# The rails of the bottom and top rows get their missing vias with the grid,
+# so that the router sees them.
+export POST_PDN_TCL = $(TOP_DIR)/edge_rail_vias.tcl
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_post.tcl
 
@@ -104,8 +107,5 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # Finishing
-# The rails of the bottom and top rows get their missing vias before the final
-# report's grid check.
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/edge_rail_vias.tcl
 # The shards' layout is merged into the top's GDS.
 export ADDITIONAL_GDS = $(SHARD_GDS)

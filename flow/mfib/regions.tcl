@@ -87,57 +87,95 @@ foreach group $groups {
 }
 
 # Spine
-# The spine is cut into three fences. The holding buffers, hash units and the
-# credit and grant logic form the loop of the issue cycle, which must close in
-# 900 ps, so they stay together at mid-height with the result crossbar, in a
-# fence sized for 45% utilization. The reorder buffers of pipes 0 and 1 take
-# the spine south of it and those of pipes 2 and 3 the spine north of it, so
-# that each stays near its pipe's channel and none spreads into the strip.
-# Left to themselves they packed at 61% against the middle fence, where the
-# global route overflowed, so their fences are sized for 30%.
+# The holding buffers, hash units and the credit and grant logic form the loop
+# of the issue cycle, which must close in 900 ps, so they stay together at
+# mid-height in a fence sized for 45% utilization. Each shard's result store
+# takes a fence at the south end of the shard's row, where the result pins
+# are, shared with the store of the other shard in the row and sized for 35%.
+# A row whose result pins lie inside the middle fence gets its stores' fence
+# just north of it. Each pipe's release logic joins the fence nearest to the
+# pipe's pins, where its buses enter the spine. Left to itself in run
+# top_place7, the placer pulled the release registers towards the output
+# registers in the strip, and the stores' paths to them ran 77 ps over.
 set spine_west [$die xMin]
 set spine_east [$die xMax]
+set row_south {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "mfib_shard"} {
+    if {[[$inst getMaster] getName] eq "mfib_shard" && [regexp {^u_shard(\d+)$} [$inst getName] -> index]} {
         set box [$inst getBBox]
         if {[$inst getOrient] eq "R0"} {
             set spine_west [expr {max($spine_west, [$box xMax] + $halo)}]
         } else {
             set spine_east [expr {min($spine_east, [$box xMin] - $halo)}]
         }
+        dict set row_south $index [$box yMin]
     }
 }
+set spine_width [expr {$spine_east - $spine_west}]
 
 set middle_insts {}
-set south_insts {}
-set north_insts {}
 set middle_area 0
-set south_area 0
-set north_area 0
+set release_insts [dict create]
+set row_insts [dict create]
+set row_area [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $port_logic $name]} {
         continue
     }
-    if {[regexp {^u_(port|hash|request_xbar|config|result_xbar)} $name]} {
+    if {[regexp {^u_(port|hash|request_xbar|config)} $name]} {
         lappend middle_insts $inst
         set middle_area [expr {$middle_area + [[$inst getMaster] getArea]}]
-    } elseif {[regexp {^u_rob[01]} $name]} {
-        lappend south_insts $inst
-        set south_area [expr {$south_area + [[$inst getMaster] getArea]}]
-    } elseif {[regexp {^u_rob[23]} $name]} {
-        lappend north_insts $inst
-        set north_area [expr {$north_area + [[$inst getMaster] getArea]}]
+    } elseif {[regexp {^u_rob(\d+)/} $name -> pipe]} {
+        dict lappend release_insts $pipe $inst
+    } elseif {[regexp {^u_store(\d+)/} $name -> index]} {
+        set south [dict get $row_south $index]
+        dict lappend row_insts $south $inst
+        dict incr row_area $south [[$inst getMaster] getArea]
     }
 }
-set middle_height [expr {round($middle_area / 0.45 / ($spine_east - $spine_west))}]
+set middle_height [expr {round($middle_area / 0.45 / $spine_width)}]
 set middle_south [expr {([$die yMin] + [$die yMax] - $middle_height) / 2}]
 set middle_north [expr {$middle_south + $middle_height}]
-fence $block spine_middle [list [list $spine_west $middle_south $spine_east $middle_north]] $middle_insts
-set south_height [expr {round($south_area / 0.30 / ($spine_east - $spine_west))}]
-set north_height [expr {round($north_area / 0.30 / ($spine_east - $spine_west))}]
-fence $block spine_south [list [list $spine_west [expr {$middle_south - $south_height}] $spine_east $middle_south]] $south_insts
-fence $block spine_north [list [list $spine_west $middle_north $spine_east [expr {$middle_north + $north_height}]]] $north_insts
-puts [format "regions.tcl: %d cells in %.1f um at mid-spine, %d in %.1f um south and %d in %.1f um north of them" \
-    [llength $middle_insts] [ord::dbu_to_microns $middle_height] [llength $south_insts] [ord::dbu_to_microns $south_height] \
-    [llength $north_insts] [ord::dbu_to_microns $north_height]]
+set fences [list [fence $block spine_middle [list [list $spine_west $middle_south $spine_east $middle_north]] $middle_insts]]
+puts [format "regions.tcl: %d cells in %.1f um at mid-spine" [llength $middle_insts] [ord::dbu_to_microns $middle_height]]
+
+foreach row [lsort -integer [dict keys $row_insts]] {
+    set insts [dict get $row_insts $row]
+    set height [expr {round([dict get $row_area $row] / 0.35 / $spine_width)}]
+    set south $row
+    if {$south >= $middle_south && $south < $middle_north} {
+        set south $middle_north
+    }
+    lappend fences [fence $block spine_stores_$row [list [list $spine_west $south $spine_east [expr {$south + $height}]]] $insts]
+    puts [format "regions.tcl: %d store cells in %.1f um from %.1f um" [llength $insts] \
+        [ord::dbu_to_microns $height] [ord::dbu_to_microns $south]]
+}
+
+# Release logic by pipe
+dict for {pipe insts} $release_insts {
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match "res${pipe}_*" [$bterm getName]]} {
+            lappend ys [[lindex [$bterm getBPins] 0] getBBox]
+        }
+    }
+    set ys [lmap box $ys {expr {([$box yMin] + [$box yMax]) / 2}}]
+    set pins_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set nearest ""
+    foreach region $fences {
+        set box [lindex [$region getBoundaries] 0]
+        set distance [expr {max(0, [$box yMin] - $pins_y, $pins_y - [$box yMax])}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $region
+            set best $distance
+        }
+    }
+    set group [lindex [$nearest getGroups] 0]
+    foreach inst $insts {
+        $nearest addInst $inst
+        $group addInst $inst
+    }
+    puts [format "regions.tcl: %d release cells of pipe %s in %s, %.1f um from its pins" [llength $insts] $pipe \
+        [$nearest getName] [ord::dbu_to_microns $best]]
+}
