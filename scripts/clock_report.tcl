@@ -81,6 +81,54 @@ foreach group {registers srams} {
         $worst_slew($group) [lindex $slews end 1]]
 }
 
+# Lead of each clock gate
+# A gate's lead is the mean latency at the clock pins of the registers it
+# drives, through any buffers of its own subtree, less the latency at its
+# clock input. The enable must settle by then, so a long lead cuts into the
+# enable's cycle.
+set leads {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set input [latency [get_pins [get_full_name $cell]/CLK]]
+    if {$input eq ""} {
+        continue
+    }
+    set times {}
+    set front [list [get_pins [get_full_name $cell]/GCLK]]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[get_property $load_cell is_buffer] || [get_property $load_cell is_inverter]} {
+                    lappend next {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+                } else {
+                    set time [latency $load]
+                    if {$time ne ""} {
+                        lappend times $time
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $times]} {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend leads [list [expr {$mean - $input}] [get_full_name $cell] [llength $times]]
+    }
+}
+if {[llength $leads]} {
+    set leads [lsort -real -index 0 $leads]
+    set lead_values [lmap entry $leads { lindex $entry 0 }]
+    puts $table [format "%-6s %-8s gate-lead  %6d %8.1f %8.1f %8.1f" $level $corner [llength $leads] \
+        [lindex $leads 0 0] [expr {[tcl::mathop::+ {*}$lead_values] / [llength $leads]}] [lindex $leads end 0]]
+    foreach entry [lrange $leads end-4 end] {
+        puts $table [format "%-6s %-8s gate %s: lead %.1f ps over %d registers" $level $corner \
+            [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+    }
+    note [format "clock gates: %d, lead %.1f to %.1f ps, longest at %s" [llength $leads] \
+        [lindex $leads 0 0] [lindex $leads end 0] [lindex $leads end 1]]
+}
+
 # Limits
 # The register-SRAM skew is the largest latency difference between any
 # register clock pin and any SRAM clock pin.
