@@ -36,6 +36,7 @@ OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing chec
 signoff:
 	$(MAKE) shard-final
 	$(MAKE) top-final
+	$(MAKE) handoff-pins
 	status=0; \
 	signoff run signoff/mfib_shard.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard --record || status=1; \
 	signoff run signoff/mfib.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib --record || status=1; \
@@ -49,3 +50,5 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks_sim.mk
 include flow/checks_sta.mk
+include flow/handoff.mk
+include flow/kit.mk

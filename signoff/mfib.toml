@@ -50,3 +50,8 @@ reason = "asynchronous reset, released through the two-stage synchronizer of mfi
 what = "unread_input"
 names = ["req1_data[87]", "req2_data[87]", "req3_data[87]"]
 reason = "bit 87 marks a configuration beat, which is honoured on pipe 0 only"
+
+# Pin order table, written from the final database by make handoff-pins
+[[rebuilt]]
+committed = "doc/pins/mfib.csv"
+built = "build/handoff/$top_variant/mfib/mfib_pins.csv"

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Pin order table, written from the final database by make handoff-pins
+[[rebuilt]]
+committed = "doc/pins/mfib_shard.csv"
+built = "build/handoff/base/mfib_shard/mfib_shard_pins.csv"
