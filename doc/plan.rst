@@ -122,8 +122,9 @@ A result is registered beside its shard six cycles after issue, plus its
 queue wait of up to seven, and written into the store a cycle later, so it
 is stored by issue plus 14 (plus 13 with the tighter bound above). In cycle
 ``u`` every pipe releases slot ``(u - 18) mod 20``, which the stores look up
-by tag a cycle ahead, in ``u - 1``. This leaves three cycles of margin, and the
-release and output registers put the result on the port at issue plus 20.
+by tag a cycle ahead, in ``u - 1``. The last write comes in issue plus 14 and
+the lookup in issue plus 17, and the release and output registers put the
+result on the port at issue plus 20.
 
 A shard returns at most one result per cycle, so the store writes its
 entries in turn, one step per cycle whether or not a result comes. An entry

@@ -22,7 +22,6 @@ module mfib_result_store #(
     output logic [3:0][27:0]     release_data
 );
 
-    logic                         valid;
     logic [1:0]                   pipe;
     logic [4:0]                   slot;
     logic [27:0]                  data;
@@ -37,15 +36,8 @@ module mfib_result_store #(
     logic [3:0][ENTRIES-1:0]      release_now;
     logic [4:0]                   release_slot;
 
-    // Result register at the shard's pins
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            valid <= 1'b0;
-        end else begin
-            valid <= result_valid;
-        end
-    end
-
+    // Result register at the shard's pins. Its valid bit is the registered write
+    // select below.
     always_ff @(posedge clk) begin
         pipe <= result_pipe;
         slot <= result_slot;
@@ -131,17 +123,21 @@ module mfib_result_store #(
     end
 
     // The checks start at the first reset, because the state before it is
-    // unknown. The flag feeds only the assertions, so synthesis removes it.
+    // unknown. The flags feed only the assertions, so synthesis removes them.
+    // An entry's turn is the cycle in which the write pointer's previous step
+    // could write it, whether or not a result comes.
     logic reset_seen = 1'b0;
+    logic [ENTRIES-1:0] turn;
 
     always @(posedge clk) begin
+        turn <= write_pointer;
         if (!rst_n) begin
             reset_seen <= 1'b1;
         end
         if (rst_n && reset_seen) begin
             for (int k = 0; k < ENTRIES; k++) begin
-                assert (!(write_select[k] && entry_valid[k] && !released[k]))
-                    else $error("result store entry %0d written before its release", k);
+                assert (!(turn[k] && entry_valid[k] && !released[k]))
+                    else $error("result store entry %0d comes round before its release", k);
             end
             for (int p = 0; p < 4; p++) begin
                 assert ($onehot0(release_now[p]))

@@ -9,10 +9,11 @@ const
   REQUESTS: 3;
 
   -- Scaled as in the grant pipeline model: queue depth 2, one result stage,
-  -- release five cycles after issue and seven reorder slots.
+  -- release six cycles after issue and three store entries. The earliest
+  -- result arrives three cycles after its issue.
   DEPTH: 2;
-  RELEASE: 5;
-  SLOTS: RELEASE + 2;
+  RELEASE: 6;
+  ENTRIES: RELEASE - 3;
 
 type
   pipe_t: 0..PIPES-1;
@@ -23,9 +24,15 @@ type
   grants_t: 0..PIPES;
   position_t: 0..DEPTH-1;
   request_t: 0..SHARDS;
-  age_t: 0..SLOTS-1;
+  age_t: 0..RELEASE;
 
-  slot_state_t: enum { FREE, OWNED, WRITTEN };
+  -- Store entries are kept in turn order, as in the grant pipeline model.
+  -- Entry 0 is the one written in this cycle.
+  turn_t: 0..ENTRIES-1;
+
+  -- An entry is FOUND in the cycle before its release and LEAVING in the
+  -- release cycle, in which a result can be written into it again.
+  entry_state_t: enum { FREE, HELD, FOUND, LEAVING };
 
   message_t: record
     valid: boolean;
@@ -42,8 +49,10 @@ type
     fresh: boolean;
   end;
 
-  rob_slot_t: record
-    state: slot_state_t;
+  store_entry_t: record
+    state: entry_state_t;
+    pipe: pipe_t;
+    age: age_t;
     sequence: sequence_t;
   end;
 
@@ -69,9 +78,9 @@ var
   count: array [shard_t] of occupancy_t;
   dequeued: array [shard_t] of boolean;
 
-  -- reorder buffers, slots kept by age as in the grant pipeline model
-  rob: array [pipe_t] of array [age_t] of rob_slot_t;
-  released: array [pipe_t] of boolean;
+  -- requests not yet released, by age, and the result stores
+  issued: array [pipe_t] of array [age_t] of boolean;
+  store: array [shard_t] of array [turn_t] of store_entry_t;
   release_sequence: array [pipe_t] of sent_t;
 
 function free_credits(s: shard_t): 0..DEPTH;
@@ -95,8 +104,8 @@ end;
 
 function older(a: age_t): age_t;
 begin
-  if a = SLOTS - 1 then
-    error "age beyond the reorder buffer";
+  if a = RELEASE then
+    error "result kept past its release";
   end;
   return a + 1;
 end;
@@ -117,6 +126,22 @@ begin
   end;
 end;
 
+procedure empty(var e: store_entry_t; state: entry_state_t);
+begin
+  e.state := state;
+  undefine e.pipe;
+  undefine e.age;
+  undefine e.sequence;
+end;
+
+function stored(p: pipe_t; a: age_t): boolean;
+begin
+  return exists s: shard_t do exists k: turn_t do
+    (store[s][k].state = HELD | store[s][k].state = FOUND) &
+    store[s][k].pipe = p & store[s][k].age = a
+  end end;
+end;
+
 startstate
 begin
   for p: pipe_t do
@@ -126,10 +151,8 @@ begin
     drop(lane_sent[p]);
     drop(lane_due[p]);
     for a: age_t do
-      rob[p][a].state := FREE;
-      undefine rob[p][a].sequence;
+      issued[p][a] := false;
     end;
-    released[p] := false;
     release_sequence[p] := 0;
   end;
 
@@ -142,6 +165,9 @@ begin
     undefine queue[s];
     count[s] := 0;
     dequeued[s] := false;
+    for k: turn_t do
+      empty(store[s][k], FREE);
+    end;
   end;
 end;
 
@@ -155,11 +181,7 @@ ruleset p: pipe_t do
     s: shard_t;
   begin
     s := head[p];
-    if rob[p][0].state != FREE then
-      error "issue into a slot that is still owned";
-    end;
-    rob[p][0].state := OWNED;
-    rob[p][0].sequence := sent[p];
+    issued[p][0] := true;
 
     lane_sent[p].valid := true;
     lane_sent[p].pipe := p;
@@ -191,26 +213,6 @@ ruleset p: pipe_t do
     drop(lane_due[p]);
   end;
 
-  -- release reads the slot issued RELEASE cycles ago
-  rule "release"
-    !released[p]
-  ==>
-  begin
-    switch rob[p][RELEASE].state
-    case OWNED:
-      error "result missing at its release";
-    case WRITTEN:
-      if rob[p][RELEASE].sequence != release_sequence[p] then
-        error "release out of issue order";
-      end;
-      rob[p][RELEASE].state := FREE;
-      undefine rob[p][RELEASE].sequence;
-      release_sequence[p] := release_sequence[p] + 1;
-    case FREE:
-    end;
-    released[p] := true;
-  end;
-
 end;
 
 ruleset s: shard_t do
@@ -236,32 +238,36 @@ ruleset s: shard_t do
     dequeued[s] := true;
   end;
 
+  -- a result is written into the entry of this cycle's turn
   rule "result arrives"
     result_due[s].valid
   ==>
   begin
     alias r: result_due[s] do
-      if rob[r.pipe][r.age].state != OWNED then
-        error "result for a slot that does not expect it";
+      if !issued[r.pipe][r.age] then
+        error "result for a request that was not issued";
       end;
-      if rob[r.pipe][r.age].sequence != r.sequence then
-        error "result of another request";
+      if store[s][0].state = HELD | store[s][0].state = FOUND then
+        error "no free store entry for a result";
       end;
-      rob[r.pipe][r.age].state := WRITTEN;
+      store[s][0].state := HELD;
+      store[s][0].pipe := r.pipe;
+      store[s][0].age := r.age;
+      store[s][0].sequence := r.sequence;
     end;
     drop(result_due[s]);
   end;
 
 end;
 
--- The clock edge waits for every message due in the cycle, the release, the
--- dequeue of every non-empty queue and all grants that the credits allow.
+-- The clock edge waits for every message due in the cycle, the dequeue of
+-- every non-empty queue and all grants that the credits allow. The release
+-- side of the stores works on registered flags, so it is done at the edge.
 -- A choice of SHARDS means no new request at that pipe.
 ruleset choice0: request_t; choice1: request_t do
 rule "clock"
   forall p: pipe_t do
-    !lane_due[p].valid & released[p] &
-    (head_valid[p] -> free_credits(head[p]) = 0)
+    !lane_due[p].valid & (head_valid[p] -> free_credits(head[p]) = 0)
   end &
   forall s: shard_t do
     !result_due[s].valid & (dequeued[s] | !head_ready(s))
@@ -269,6 +275,8 @@ rule "clock"
 ==>
 var
   choice: array [pipe_t] of request_t;
+  matches: 0..SHARDS * ENTRIES;
+  last_entry: store_entry_t;
 begin
   choice[0] := choice0;
   choice[1] := choice1;
@@ -291,7 +299,6 @@ begin
     lane_due[p] := lane_sent[p];
     age_message(lane_due[p]);
     drop(lane_sent[p]);
-    released[p] := false;
   end;
   for s: shard_t do
     result_due[s] := result_sent[s];
@@ -306,16 +313,71 @@ begin
     end;
   end;
 
-  -- slots age, and the slot of the next cycle comes round
+  -- Entries released in this cycle become free, and those found in this
+  -- cycle are released in the next.
+  for s: shard_t do
+    for k: turn_t do
+      alias e: store[s][k] do
+        switch e.state
+        case LEAVING:
+          empty(e, FREE);
+        case FOUND:
+          if e.sequence != release_sequence[e.pipe] then
+            error "release out of issue order";
+          end;
+          release_sequence[e.pipe] := release_sequence[e.pipe] + 1;
+          empty(e, LEAVING);
+        case HELD:
+          e.age := older(e.age);
+        else
+        end;
+      end;
+    end;
+  end;
+
+  -- issue history ages
   for p: pipe_t do
-    if rob[p][SLOTS - 1].state != FREE then
-      error "slot comes round still owned";
+    for a := RELEASE to 1 by -1 do
+      issued[p][a] := issued[p][a - 1];
     end;
-    for a := SLOTS - 1 to 1 by -1 do
-      rob[p][a] := rob[p][a - 1];
+    issued[p][0] := false;
+  end;
+
+  -- The stores find the results of the next cycle's release, by pipe and
+  -- age, among the entries written up to this edge.
+  for p: pipe_t do
+    matches := 0;
+    for s: shard_t do
+      for k: turn_t do
+        alias e: store[s][k] do
+          if e.state = HELD then
+            if e.pipe = p & e.age = RELEASE - 1 then
+              e.state := FOUND;
+              matches := matches + 1;
+            end;
+          end;
+        end;
+      end;
     end;
-    rob[p][0].state := FREE;
-    undefine rob[p][0].sequence;
+    if issued[p][RELEASE - 1] then
+      if matches = 0 then
+        error "result missing a cycle ahead of its release";
+      end;
+      if matches > 1 then
+        error "result of one slot held twice";
+      end;
+    elsif matches > 0 then
+      error "result held for a slot with no request";
+    end;
+  end;
+
+  -- the turn moves on
+  for s: shard_t do
+    last_entry := store[s][ENTRIES - 1];
+    for k := ENTRIES - 1 to 1 by -1 do
+      store[s][k] := store[s][k - 1];
+    end;
+    store[s][0] := last_entry;
   end;
 
   -- new requests at empty heads
@@ -331,7 +393,7 @@ end;
 liveness "every request is issued and released"
   forall p: pipe_t do
     sent[p] = REQUESTS & !head_valid[p] &
-    forall a: age_t do rob[p][a].state = FREE end
+    forall a: age_t do !issued[p][a] end
   end;
 
 -- Each hazard that a check above is about must be reached
@@ -344,10 +406,19 @@ cover "head waits with no credit"
 cover "head of queue waited DEPTH - 1 cycles"
   exists s: shard_t do head_ready(s) & queue[s][0].age = DEPTH + 1 end;
 
-cover "result arrives in the cycle before its release"
-  exists s: shard_t do result_due[s].valid & result_due[s].age = RELEASE - 1 end;
+cover "result arrives in the cycle before the stores find it"
+  exists s: shard_t do result_due[s].valid & result_due[s].age = RELEASE - 2 end;
 
 cover "later request written first"
   exists p: pipe_t do exists a: age_t do exists b: age_t do
-    a < b & rob[p][a].state = WRITTEN & rob[p][b].state = OWNED
+    a < b & b < RELEASE - 1 & issued[p][a] & issued[p][b] &
+    stored(p, a) & !stored(p, b)
+  end end end;
+
+cover "result written into the entry released in the same cycle"
+  exists s: shard_t do result_due[s].valid & store[s][0].state = LEAVING end;
+
+cover "two pipes release from one store"
+  exists s: shard_t do exists j: turn_t do exists k: turn_t do
+    j < k & store[s][j].state = LEAVING & store[s][k].state = LEAVING
   end end end;

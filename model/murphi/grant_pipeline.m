@@ -6,13 +6,20 @@ const
   HOLD: 4;
   READY_LIMIT: 3;
 
-  -- The block has DEPTH 8, RESULT_STAGES 4, RELEASE 18 and SLOTS 20.
-  -- RELEASE is 2 + (DEPTH - 1) + RESULT_STAGES + 1 + margin, with a margin
-  -- of 4 in the block and none here, so that any late result shows up.
+  -- The block has DEPTH 8, RESULT_STAGES 5 and RELEASE 18. RELEASE is
+  -- 2 + (DEPTH - 1) + RESULT_STAGES + 2 + margin, with a margin of 2 in the
+  -- block and none here, so that any late result shows up.
   DEPTH: 2;
   RESULT_STAGES: 1;
-  RELEASE: 5;
-  SLOTS: RELEASE + 2;
+  RELEASE: 6;
+
+  -- Store writes come between FIRST_WRITE and LAST_WRITE cycles after the
+  -- issue. The entry written first holds its result up to the release and
+  -- can be written again in the release cycle. The block has 13 entries,
+  -- two more than this rule asks.
+  FIRST_WRITE: 2 + RESULT_STAGES;
+  LAST_WRITE: RELEASE - 2;
+  ENTRIES: RELEASE - FIRST_WRITE;
 
   -- Longest stay at the head of a holding buffer, found by the model
   HEAD_WAIT_LIMIT: 2;
@@ -28,13 +35,20 @@ type
   head_wait_t: 0..HEAD_WAIT_LIMIT;
   stage_t: 1..RESULT_STAGES;
 
-  -- Reorder slots are kept by age, the number of cycles since the issue
-  -- that owns the slot. Slot (t - age) mod SLOTS of the block is age here.
-  age_t: 0..SLOTS-1;
+  -- Slot tags are kept as age, the number of cycles since the issue. Slot
+  -- (t - age) mod 20 of the block is age here.
+  age_t: 0..RELEASE;
+  issue_age_t: 1..RELEASE;
+  write_age_t: FIRST_WRITE..LAST_WRITE;
+  write_time_t: 0..LAST_WRITE;
 
-  loop_t: enum { CREDIT_LOOP, PORT_LOOP };
+  -- Store entries are kept in turn order rather than by write cycle mod
+  -- ENTRIES. Entry 0 is the one that the write pointer selects in this cycle
+  -- and entry k was selected k cycles ago.
+  turn_t: 0..ENTRIES-1;
+
+  loop_t: enum { CREDIT_LOOP, PORT_LOOP, RESULT_PATH };
   beat_t: enum { IDLE, LOOKUP, STAGE };
-  slot_state_t: enum { FREE, OWNED, WRITTEN };
 
   entry_t: record
     pipe: pipe_t;
@@ -45,6 +59,13 @@ type
     valid: boolean;
     pipe: pipe_t;
     age: age_t;
+  end;
+
+  store_entry_t: record
+    valid: boolean;
+    pipe: pipe_t;
+    age: age_t;
+    releasing: boolean;
   end;
 
 var
@@ -76,8 +97,11 @@ var
   shard_pointer: array [shard_t] of pipe_t;
   result: array [shard_t] of array [stage_t] of result_t;
 
-  -- reorder buffers
-  rob: array [pipe_t] of array [age_t] of slot_state_t;
+  -- result path: requests not yet released, the writes planned for the
+  -- coming cycles (0 for this one) and the result store
+  issued: array [pipe_t] of array [issue_age_t] of boolean;
+  write: array [write_time_t] of result_t;
+  store: array [turn_t] of store_entry_t;
 
 function free_credits(s: shard_t): 0..DEPTH;
 var
@@ -95,16 +119,27 @@ end;
 
 function older(a: age_t): age_t;
 begin
-  if a = SLOTS - 1 then
-    error "age beyond the reorder buffer";
+  if a = RELEASE then
+    error "result kept past its release";
   end;
   return a + 1;
+end;
+
+procedure empty(var e: store_entry_t);
+begin
+  e.valid := false;
+  undefine e.pipe;
+  undefine e.age;
+  e.releasing := false;
 end;
 
 -- The port loop and the credit loop meet only at the head of the holding
 -- buffer, so we check them apart. The port loop takes its grants as a free
 -- input and the credit loop its heads. Joined, the two pipes never delay a
 -- head more than two cycles, and the model had seven times the states.
+-- The result path is one shard's result store, which meets the credit loop
+-- only at the shard's results. It takes them as a free input within the
+-- write window that the credit loop checks.
 
 startstate "credit loop"
 begin
@@ -119,9 +154,6 @@ begin
     undefine head[p];
     head_wait[p] := 0;
     undefine lane_rank[p];
-    for a: age_t do
-      rob[p][a] := FREE;
-    end;
   end;
 
   for s: shard_t do
@@ -140,6 +172,10 @@ begin
       undefine result[s][j].age;
     end;
   end;
+
+  undefine issued;
+  undefine write;
+  undefine store;
 end;
 
 startstate "port loop"
@@ -162,7 +198,44 @@ begin
   undefine count;
   undefine shard_pointer;
   undefine result;
-  undefine rob;
+  undefine issued;
+  undefine write;
+  undefine store;
+end;
+
+startstate "result path"
+begin
+  loop := RESULT_PATH;
+  undefine ready;
+  undefine port;
+  undefine hold;
+  undefine stalled;
+  undefine head_valid;
+  undefine head;
+  undefine head_wait;
+  undefine occupancy;
+  undefine last_grants;
+  undefine pointer;
+  undefine lane_valid;
+  undefine lane_rank;
+  undefine queue;
+  undefine count;
+  undefine shard_pointer;
+  undefine result;
+
+  for p: pipe_t do
+    for a: issue_age_t do
+      issued[p][a] := false;
+    end;
+  end;
+  for d: write_time_t do
+    write[d].valid := false;
+    undefine write[d].pipe;
+    undefine write[d].age;
+  end;
+  for k: turn_t do
+    empty(store[k]);
+  end;
 end;
 
 -- One clock cycle of the credit loop. A request of SHARDS means that the
@@ -209,40 +282,17 @@ begin
     end;
   end;
 
-  -- release reads the slot issued RELEASE cycles ago
-  for q: pipe_t do
-    switch rob[q][RELEASE]
-    case OWNED:
-      error "result missing at its release";
-    case WRITTEN:
-      rob[q][RELEASE] := FREE;
-    case FREE:
-    end;
-  end;
-
-  -- reorder-buffer writes at the end of the cycle
+  -- Results are written into the stores at the end of the cycle. The result
+  -- path takes them from there as a free input, so their window is checked
+  -- here.
   for s: shard_t do
     if result[s][RESULT_STAGES].valid then
-      alias r: result[s][RESULT_STAGES] do
-        if rob[r.pipe][r.age] != OWNED then
-          error "result for a slot that does not expect it";
-        end;
-        rob[r.pipe][r.age] := WRITTEN;
+      if result[s][RESULT_STAGES].age < FIRST_WRITE then
+        error "result written before the result path expects it";
       end;
-    end;
-  end;
-
-  -- slots age by one cycle, and this cycle's issue owns its slot
-  for q: pipe_t do
-    if rob[q][SLOTS - 1] != FREE then
-      error "slot comes round still owned";
-    end;
-    for a := SLOTS - 1 to 1 by -1 do
-      rob[q][a] := rob[q][a - 1];
-    end;
-    rob[q][0] := FREE;
-    if grant[q] then
-      rob[q][1] := OWNED;
+      if result[s][RESULT_STAGES].age > LAST_WRITE then
+        error "result written too late to be found before its release";
+      end;
     end;
   end;
 
@@ -415,11 +465,133 @@ invariant "pointer copies agree with no lane in flight"
 invariant "ready stays high on an uncontended stream"
   loop = PORT_LOOP & !stalled -> ready;
 
-liveness "every request is released"
-  loop = PORT_LOOP |
-  forall p: pipe_t do
-    !head_valid[p] & forall a: age_t do rob[p][a] = FREE end
+-- One clock cycle of the result path. Each pipe may issue a request to the
+-- shard in every cycle, with its store write planned FIRST_WRITE to
+-- LAST_WRITE cycles ahead, and the shard writes at most one result a cycle.
+-- A pipe that does not issue takes only the first write age, so that no
+-- rule is repeated.
+ruleset issue0: boolean; write0: write_age_t; issue1: boolean; write1: write_age_t do
+rule "result cycle"
+  loop = RESULT_PATH &
+  (issue0 -> !write[write0].valid) &
+  (issue1 -> !write[write1].valid & !(issue0 & write0 = write1)) &
+  (!issue0 -> write0 = FIRST_WRITE) &
+  (!issue1 -> write1 = FIRST_WRITE)
+==>
+var
+  issue: array [pipe_t] of boolean;
+  planned: array [pipe_t] of write_age_t;
+  found: array [turn_t] of boolean;
+  matches: 0..ENTRIES;
+  last_entry: store_entry_t;
+begin
+  issue[0] := issue0;
+  issue[1] := issue1;
+  planned[0] := write0;
+  planned[1] := write1;
+
+  -- The store finds the results of the next cycle's release. An entry
+  -- written in this cycle is not seen until the next.
+  for k: turn_t do
+    found[k] := false;
   end;
+  for q: pipe_t do
+    matches := 0;
+    for k: turn_t do
+      if store[k].valid then
+        if store[k].pipe = q & store[k].age = RELEASE - 1 then
+          found[k] := true;
+          matches := matches + 1;
+        end;
+      end;
+    end;
+    if issued[q][RELEASE - 1] then
+      if matches = 0 then
+        error "result missing a cycle ahead of its release";
+      end;
+      if matches > 1 then
+        error "result of one slot held twice";
+      end;
+    elsif matches > 0 then
+      error "result held for a slot with no request";
+    end;
+  end;
+
+  -- release of the entries found in the last cycle
+  for k: turn_t do
+    if store[k].releasing then
+      empty(store[k]);
+    end;
+  end;
+
+  -- store write at the end of the cycle, into the entry of this turn
+  if store[0].valid then
+    if write[0].valid then
+      error "store entry overwritten before its release";
+    end;
+    error "result held longer than ENTRIES cycles";
+  end;
+  if write[0].valid then
+    store[0].valid := true;
+    store[0].pipe := write[0].pipe;
+    store[0].age := write[0].age;
+  end;
+
+  -- flags for the next cycle, then the turn moves on and the tags age
+  for k: turn_t do
+    store[k].releasing := found[k];
+  end;
+  last_entry := store[ENTRIES - 1];
+  for k := ENTRIES - 1 to 1 by -1 do
+    store[k] := store[k - 1];
+  end;
+  store[0] := last_entry;
+  for k: turn_t do
+    if store[k].valid then
+      store[k].age := older(store[k].age);
+    end;
+  end;
+
+  -- this cycle's issues join the planned writes, which come one cycle closer
+  for q: pipe_t do
+    if issue[q] then
+      write[planned[q]].valid := true;
+      write[planned[q]].pipe := q;
+      write[planned[q]].age := 0;
+    end;
+  end;
+  for d := 0 to LAST_WRITE - 1 do
+    write[d] := write[d + 1];
+    if write[d].valid then
+      write[d].age := older(write[d].age);
+    end;
+  end;
+  write[LAST_WRITE].valid := false;
+  undefine write[LAST_WRITE].pipe;
+  undefine write[LAST_WRITE].age;
+
+  -- issue history
+  for q: pipe_t do
+    for a := RELEASE to 2 by -1 do
+      issued[q][a] := issued[q][a - 1];
+    end;
+    issued[q][1] := issue[q];
+  end;
+end;
+end;
+
+liveness "every result reaches its store"
+  loop = CREDIT_LOOP ->
+  (forall p: pipe_t do !head_valid[p] end &
+   forall s: shard_t do
+     count[s] = 0 &
+     (forall p: pipe_t do !lane_valid[s][p] end) &
+     (forall j: stage_t do !result[s][j].valid end)
+   end);
+
+liveness "every request is released"
+  loop = RESULT_PATH ->
+  forall p: pipe_t do forall a: issue_age_t do !issued[p][a] end end;
 
 -- Each hazard that a check above is about must be reached
 cover "two lanes into one queue"
@@ -438,10 +610,10 @@ cover "head of queue waited DEPTH - 1 cycles"
   loop = CREDIT_LOOP &
   exists s: shard_t do count[s] > 0 & queue[s][0].age = DEPTH + 1 end;
 
-cover "result written in the cycle before its release"
+cover "result written in the cycle before the stores find it"
   loop = CREDIT_LOOP &
   exists s: shard_t do
-    result[s][RESULT_STAGES].valid & result[s][RESULT_STAGES].age = RELEASE - 1
+    result[s][RESULT_STAGES].valid & result[s][RESULT_STAGES].age = LAST_WRITE
   end;
 
 -- At DEPTH 2 a later request can catch up with an earlier one of its pipe
@@ -460,3 +632,12 @@ cover "head wait at its limit"
 
 cover "holding buffer full"
   loop = PORT_LOOP & hold = HOLD;
+
+cover "entry written in the cycle of its release"
+  loop = RESULT_PATH & write[0].valid & store[0].valid & store[0].releasing;
+
+cover "two pipes release from one store"
+  loop = RESULT_PATH &
+  exists j: turn_t do exists k: turn_t do
+    j < k & store[j].valid & store[j].releasing & store[k].valid & store[k].releasing
+  end end;
