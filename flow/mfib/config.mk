@@ -83,6 +83,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair_legal.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_post.tcl
 # The detailed route takes longer than one working session (top_route2 was
 # at 444 markers after eleven passes and 3 h 50 min on 12 threads). The stage
 # stops after pass 6 (passes count from 0) and saves its routing, and make

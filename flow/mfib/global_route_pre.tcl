@@ -65,6 +65,52 @@ if {![info exists ::eco_round]} {
         }
     }
     puts "global_route_pre.tcl: $moved buffers moved into their drivers' channels in $round rounds"
+
+    # Other nets across a shard
+    # A net with pins in two channels of one column, such as a reset stage or
+    # a clock branch that placement left in a channel, can only cross the
+    # shard, where the global route finds no vertical track. Two such nets
+    # kept 462 gcells in overflow through 18 iterations (run top_route6).
+    # Each load on the far side moves to the spine's edge at its own channel,
+    # so that its nets run along the channels and the spine.
+    set spine_west [lindex $shard_boxes 0 0]
+    set spine_east [lindex $shard_boxes 0 2]
+    foreach box $shard_boxes {
+        if {[lindex $box 0] < [[$block getDieArea] dx] / 2} {
+            set spine_west [expr {max($spine_west, [lindex $box 2])}]
+        } else {
+            set spine_east [expr {min($spine_east, [lindex $box 0])}]
+        }
+    }
+    set moved_loads 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] xa ya
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || [$load isFixed] || [[$load getMaster] isBlock]} {
+                continue
+            }
+            lassign [$load getLocation] xb yb
+            if {[crossed_shard $xa $ya $xb $yb $shard_boxes]} {
+                set x [expr {$xb < $spine_west ? $spine_west : $spine_east - [[$load getMaster] getWidth]}]
+                $load setLocation $x $yb
+                incr moved_loads
+            }
+        }
+    }
+    puts "global_route_pre.tcl: $moved_loads loads across a shard moved to the spine's edge"
 }
 
 # Gated clock nets without the tree's rule
