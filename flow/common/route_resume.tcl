@@ -32,11 +32,20 @@ proc route_part {args} {
     error "route_resume.tcl: pins without access after $attempt attempts"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+# A route that the last part or the stage left without markers (an empty
+# marker report) goes straight to the antennas, since a further pass would
+# reroute it.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_args [list -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
-route_part {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
-set markers [detailed_route_num_drvs]
-puts "route_resume.tcl: $markers markers after pass $::env(RESUME_ITERATIONS)"
+if {[file exists $drc_report] && [file size $drc_report] == 0} {
+    set markers 0
+    puts "route_resume.tcl: no markers in $drc_report"
+} else {
+    route_part {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
+    set markers [detailed_route_num_drvs]
+    puts "route_resume.tcl: $markers markers after pass $::env(RESUME_ITERATIONS)"
+}
 
 # Antennas
 if {$markers == 0} {
