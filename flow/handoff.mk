@@ -82,8 +82,13 @@ $(HANDOFF_WORK)/view.sdc: $(HANDOFF_RESULTS)/6_final.sdc | $(HANDOFF_WORK)
 
 handoff_macro_libs = $(if $(filter mfib,$(HANDOFF_LEVEL)),$(HANDOFF_BUILD)/shard/mfib_shard_$(1).lib)
 
+# The shard's clock pin is taken at the top's feed, as in the top's views.
+# What feeds the top's own clock port is the integrator's, so that port is
+# taken at an ideal edge.
+handoff_clock_slew = $(if $(filter mfib,$(HANDOFF_LEVEL)),0 0,$(TOP_VIEW_CLOCK_SLEW_$(1)))
+
 $(HANDOFF_WORK)/mfib_shard_%.lib: $(HANDOFF_WORK)/view.sdc $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_WORK) \
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_WORK) VIEW_CLOCK_SLEW="$(call handoff_clock_slew,$*)" \
 	VIEW_LIBS="$(call top_corner_libs,$(HANDOFF_KIT_$*)) $(call handoff_macro_libs,$*)" \
 	SHARD_ODB=$(HANDOFF_RESULTS)/6_final.odb SHARD_SDC=$< PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(TOP_FLOW_DIR)/mfib/shard_views.tcl \

@@ -29,27 +29,37 @@ top_corner_libs = $(foreach vt,LVT RVT SLVT, \
 # write_timing_model would count the clock driver into every arc. Each corner
 # is written in a session of its own, since with both loaded the fast view
 # gets the slow clock-to-output.
+# The clock pin is characterised at the slew the top's tree feeds it, rise
+# and fall in ps: the mean over the eight shards' clock pins of the routed top
+# (run top_route3) on sign-off's parasitics.
+TOP_VIEW_CLOCK_SLEW_slow ?= 67 53
+TOP_VIEW_CLOCK_SLEW_typical ?= 46 39
+TOP_VIEW_CLOCK_SLEW_fast ?= 35 31
+
 $(TOP_VIEWS)/mfib_shard.sdc: $(wildcard $(SHARD_ODB))
 	mkdir -p $(TOP_VIEWS)
 	grep -v '^set_driving_cell' $(SHARD_RESULTS)/$(SHARD_STAGE).sdc > $@
 
 $(TOP_VIEWS)/mfib_shard_slow.lib $(TOP_VIEWS)/mfib_shard.lef &: $(TOP_VIEWS)/mfib_shard.sdc
 	VIEW_CORNER=slow VIEW_LIBS="$(call top_corner_libs,SS)" VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_CLOCK_SLEW="$(TOP_VIEW_CLOCK_SLEW_slow)" \
 	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
-	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
-		> $(TOP_VIEWS)/slow.log 2>&1
+	openroad -no_init -exit -threads $(TOP_NUM_CORES) $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/slow.log 2>&1 || { tail -5 $(TOP_VIEWS)/slow.log; exit 1; }
 
 $(TOP_VIEWS)/mfib_shard_fast.lib: $(TOP_VIEWS)/mfib_shard.sdc
 	VIEW_CORNER=fast VIEW_LIBS="$(call top_corner_libs,FF)" VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_CLOCK_SLEW="$(TOP_VIEW_CLOCK_SLEW_fast)" \
 	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
-	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
-		> $(TOP_VIEWS)/fast.log 2>&1
+	openroad -no_init -exit -threads $(TOP_NUM_CORES) $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/fast.log 2>&1 || { tail -5 $(TOP_VIEWS)/fast.log; exit 1; }
 
 $(TOP_VIEWS)/mfib_shard_typical.lib: $(TOP_VIEWS)/mfib_shard.sdc
 	VIEW_CORNER=typical VIEW_LIBS="$(call top_corner_libs,TT)" VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_CLOCK_SLEW="$(TOP_VIEW_CLOCK_SLEW_typical)" \
 	SHARD_ODB=$(SHARD_ODB) SHARD_SDC=$< PLATFORM_DIR=$(TOP_FLOW_HOME)/platforms/asap7 \
-	openroad -no_init -exit -threads 6 $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
-		> $(TOP_VIEWS)/typical.log 2>&1
+	openroad -no_init -exit -threads $(TOP_NUM_CORES) $(TOP_FLOW_DIR)/mfib/shard_views.tcl \
+		> $(TOP_VIEWS)/typical.log 2>&1 || { tail -5 $(TOP_VIEWS)/typical.log; exit 1; }
 
 TOP_SHARD_VIEWS = $(TOP_VIEWS)/mfib_shard.lef $(TOP_VIEWS)/mfib_shard_slow.lib \
 	$(TOP_VIEWS)/mfib_shard_typical.lib $(TOP_VIEWS)/mfib_shard_fast.lib
