@@ -72,7 +72,9 @@ if {![info exists ::eco_round]} {
     # shard, where the global route finds no vertical track. Two such nets
     # kept 462 gcells in overflow through 18 iterations (run top_route6).
     # Each load on the far side moves to the spine's edge at its own channel,
-    # so that its nets run along the channels and the spine.
+    # so that its nets run along the channels and the spine. A register stays
+    # where its clock tree reaches it (moved, one took a 149 ps clock slew in
+    # run top_route6) and gets a buffer at the spine's edge instead.
     set spine_west [lindex $shard_boxes 0 0]
     set spine_east [lindex $shard_boxes 0 2]
     foreach box $shard_boxes {
@@ -83,6 +85,8 @@ if {![info exists ::eco_round]} {
         }
     }
     set moved_loads 0
+    set split_loads 0
+    set split_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} {
             continue
@@ -103,14 +107,32 @@ if {![info exists ::eco_round]} {
                 continue
             }
             lassign [$load getLocation] xb yb
-            if {[crossed_shard $xa $ya $xb $yb $shard_boxes]} {
+            if {![crossed_shard $xa $ya $xb $yb $shard_boxes]} {
+                continue
+            }
+            if {[[$load getMaster] isSequential]} {
+                set name "spine_split_$split_loads"
+                set buffer [odb::dbInst_create $block $split_buffer $name]
+                set branch [odb::dbNet_create $block ${name}_net]
+                $iterm disconnect
+                $iterm connect $branch
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $branch
+                set x [expr {$xb < $spine_west ? $spine_west : $spine_east - [$split_buffer getWidth]}]
+                $buffer setLocation $x $yb
+                $buffer setPlacementStatus PLACED
+                incr split_loads
+            } else {
                 set x [expr {$xb < $spine_west ? $spine_west : $spine_east - [[$load getMaster] getWidth]}]
                 $load setLocation $x $yb
                 incr moved_loads
             }
         }
     }
-    puts "global_route_pre.tcl: $moved_loads loads across a shard moved to the spine's edge"
+    if {$split_loads} {
+        global_connect
+    }
+    puts "global_route_pre.tcl: $moved_loads loads across a shard moved to the spine's edge, $split_loads registers reached by a buffer there"
 }
 
 # Gated clock nets without the tree's rule
