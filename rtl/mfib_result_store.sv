@@ -112,14 +112,18 @@ module mfib_result_store #(
     assign released = release_now[0] | release_now[1] | release_now[2] | release_now[3];
 
     // Release outputs, zero when nothing is released
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            release_valid[p] = |release_now[p];
-            release_data[p] = '0;
+    for (genvar p = 0; p < 4; p++) begin : g_release
+        logic [27:0] selected;
+
+        always_comb begin
+            selected = '0;
             for (int k = 0; k < ENTRIES; k++) begin
-                release_data[p] |= release_now[p][k] ? entry_data[k] : '0;
+                selected |= release_now[p][k] ? entry_data[k] : '0;
             end
         end
+
+        assign release_valid[p] = |release_now[p];
+        assign release_data[p] = selected;
     end
 
     // The checks start at the first reset, because the state before it is
