@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Each row gives the case that failed, how serious it
 was, what changed, and what covers it now. Bench runs are those of
 ``tb/mfib_tb.sv`` (named by their ``+test`` value), the Murphi models are
-those of ``make model``, and flow runs are recorded under ``runs/``.
+those of ``make model``, and flow runs are recorded under ``runs/``. Rows D1
+to D8 come from a review of the design after its first routed top.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +174,114 @@ those of ``make model``, and flow runs are recorded under ``runs/``.
        lines, so 320 selects and the write data left the middle fence within
        the 57 um spine at each of these places.
      - serious
-     - Open. Moving the pipe and slot decode into each buffer (64 shared
-       lines in place of 160 selects) was built and placed in run
-       top_route4. It put 27% more cells into the south fence (12,937
-       against 10,214), and the global route then kept 120 to 170 overflows
-       at the same place, where top_route3's had converged, so the RTL went
-       back to the frozen version. Spreading the buffers over their whole
-       fence by a lower placement density cost about 110 ps of setup on the
-       ready loop between the strip and the spine,
-       and placement blockages over the mouth stopped the placer (GPL-0305).
-     - the markers of the top's next detailed route
+     - Closed by D1. Before it, moving the pipe and slot decode into each
+       buffer (64 shared lines in place of 160 selects) was built and placed
+       in run top_route4. It put 27% more cells into the south fence (12,937
+       against 10,214), and the global route kept 120 to 170 overflows at the
+       same place, so the RTL went back. Spreading the buffers by a lower
+       placement density cost about 110 ps of setup on the ready loop between
+       the strip and the spine, and placement blockages over the mouth stopped
+       the placer (GPL-0305).
+     - see D1
+   * - D1
+     - First routed top (run top_route3): 802 of the 1,259 router markers lay
+       in one 20 x 40 um square where the middle fence met the south
+       reorder-buffer fence, on ``rob_select`` and ``write_data``. All eight
+       results were registered and decoded in the middle fence, and 224 data
+       bits and 320 decoded selects crossed one fence edge into each buffer
+       fence, where every data bit fanned out to 20 slots of two buffers.
+     - serious
+     - Result stores (``mfib_result_store``). Each shard's result is
+       registered beside its result pins and held there in a 13-entry store,
+       tagged with its pipe and issue slot, until its release. Each pipe's
+       release ORs the eight stores, so only 4 x 29 wires run along the
+       spine, and the release logic sits where the pipe's buses enter the
+       spine. The stages are those of before (result register in c8, store
+       write in c9), and the port behaviour is unchanged.
+     - every bench run (results at exactly issue plus 20; with 10 entries
+       the bench fails on an entry written before its release), both Murphi
+       models, runs top_place8 and top_route6 (the detailed route left no
+       marker after pass 4, against 1,259 after pass 6 in top_route3)
+   * - D2
+     - Runs top_route1 and top_route3 converged in global route with no
+       overflow, then left 2,034 and 1,259 markers in the detailed route, so
+       overflow at global route did not warn of them.
+     - serious
+     - The disagreement sat where the result crossbar met the buffer fences,
+       whose pins took the low layers that the global route counts as free.
+       With the result stores (D1) the two agree: run top_route6 routed
+       globally with no overflow and in detail with no marker after pass 4.
+       No region adjustment was added, since no place is left where the two
+       differ to set it against.
+     - run top_route6
+   * - D3
+     - Run top_route3's worst setup path ran from a result register through
+       the slot decode and an OR of eight selects to a slot clock gate's
+       enable, -71.8 ps, because that gate saw the clock 360 ps ahead of its
+       flops.
+     - serious
+     - The store's clock gates are enabled straight from a register beside
+       them (the registered write select), and each gate drives only its own
+       entry's 35 flops. The own clock report now gives the lead of every
+       clock gate over its registers (the shard's 20 gates lead by 67 to
+       103 ps at TT, run shard_route2).
+     - ``make check-clocks``; run top_route6, whose worst setup path no
+       longer ends at a clock gate
+   * - D4
+     - Flat timing of run top_route3 read -94.4 ps on lane 0 into
+       ``u_shard4``'s queue, which the top, timed through the shard's view,
+       did not list.
+     - serious
+     - The shard's views were optimistic. ``write_timing_model`` drops the
+       OCV derates (33 ps on that path) and writes each input check as one
+       value at 0 ps input slew, where the lanes reach the shards at 330 to
+       800 ps (36 ps). The views now measure each input check with the
+       derates at eight input slews and table it, take the clock pin at the
+       top's measured feed slew, and give every input pin the kit's 320 ps
+       slew limit, so the top's repair sees the lanes' slew. Timed through
+       them, run top_route3 agrees with flat timing within 8.2 ps into every
+       shard at SS and FF (it was up to 111 ps apart), and reads -86.5 ps
+       where flat reads -94.4 ps. The rest is the 91 um wire from the
+       shard's clock pin to its root buffer.
+     - ``make check-flat-timing``; the next routed top, built with these
+       views
+   * - D5
+     - Run top_route3 had 1,401 pins over the slew limit at SS, and in run
+       top_route5 one 170 um net read 266 ps of wire delay after the global
+       route's repair had timed it as met.
+     - serious
+     - The stage's last incremental route reroutes every net whose cell its
+       legalization moved (803 in top_route5), and nothing timed those
+       routes; a one-row move gave that net a 118 um detour on M2 and M3.
+       ``global_route_post.tcl`` now repairs setup on the final routes
+       (top_route6: -0.66 ps to +0.02 ps; on a copy of top_route5, -200.7 ps
+       to +0.015 ps). Nets that join two channels of one column, which can
+       only cross the shard between them, get their far load moved to the
+       spine's edge before the route.
+     - runs top_route5 and top_route6; the slew of the routed top in
+       sign-off
+   * - D6
+     - The bottom and top rows' rails got their vias after routing, unseen by
+       the router, and LVS found one short there (run top_route3).
+     - minor
+     - The vias are added with the grid (``POST_PDN_TCL``), 274 of them in
+       run top_place8, so the router routes around them.
+     - sign-off's lvs and grid checks on run top_route6 (clean)
+   * - D7
+     - A shard queue never holds more than seven requests, because the
+       credit rule keeps ``O(t + 1) + G(t)`` at most eight, so one entry of
+       flops in each of the eight queues serves no function.
+     - minor
+     - Open.
+     - ``hot_shard``
+   * - D8
+     - The scan chains ending on ungated flops (for the scan inputs' hold and
+       port skew) and the top grid of run top_ir1 (1.51% and 1.26% as an
+       estimate) have not been in a routed top.
+     - serious
+     - Shown by run top_route6, routed with both: the port skew of the
+       scan ports' registers is 37.0 ps against 45 ps, no scan input misses
+       hold, and the static drop is 1.96% on VDD and 1.54% on VSS against
+       2%, so the IR sum is 2.27% against 2.5%.
+     - sign-off's clocks, slack and ir checks, and ``make check-ir-sum``, on
+       run top_route6
