@@ -38,7 +38,8 @@ $(CHECK_BUILD)/liberty/%.lib: $(CHECK_LIB_DIR)/%.lib
 
 # Shard
 # Sign-off's extraction is taken where it exists, else the flow's.
-CHECK_SHARD_RESULTS ?= $(CHECK_DIR)/build/flow/mfib_shard/results/asap7/mfib_shard/base
+CHECK_SHARD_VARIANT ?= base
+CHECK_SHARD_RESULTS ?= $(CHECK_DIR)/build/flow/mfib_shard/results/asap7/mfib_shard/$(CHECK_SHARD_VARIANT)
 CHECK_SHARD_NETLIST ?= $(CHECK_SHARD_RESULTS)/6_final.v
 CHECK_SHARD_ODB ?= $(CHECK_SHARD_RESULTS)/6_final.odb
 CHECK_SHARD_SIGNOFF ?= $(CHECK_DIR)/build/signoff/mfib_shard_final
@@ -102,7 +103,7 @@ CHECK_TIMING_SESSIONS = $(foreach level,$(CHECK_TIMING_LEVELS),$(foreach mode,fu
 CHECK_CLOCK_SESSIONS = $(foreach level,$(CHECK_CLOCK_LEVELS), \
 	$(foreach corner,$(CHECK_CLOCK_CORNERS),$(CHECK_BUILD)/$(level)_func_$(corner).sum))
 
-.PHONY: check-flat-timing check-clocks check-slvt check-ir-sum check-placed-views check-force
+.PHONY: check-flat-timing check-clocks check-slvt check-ir-sum check-banned check-placed-views check-force
 .NOTPARALLEL: check-flat-timing check-clocks
 
 $(CHECK_BUILD)/%.sum: check-force $(CHECK_SEQ_COPIES) $(CHECK_TOP_VIEW_FILES)
@@ -180,6 +181,17 @@ check-slvt:
 check-ir-sum:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --limit $(CHECK_IR_LIMIT_PCT) \
 		--level mfib_shard=$(CHECK_SHARD_SIGNOFF)/report.json --level mfib=$(CHECK_TOP_SIGNOFF)/report.json
+
+# Banned cells of the kit update
+# One level's netlist, for example
+# make check-banned CHECK_BANNED_LEVEL=shard CHECK_SHARD_VARIANT=kit
+CHECK_BANNED_LEVEL ?= shard
+check_banned_netlist_shard = $(CHECK_SHARD_NETLIST)
+check_banned_netlist_top = $(CHECK_TOP_NETLIST)
+
+check-banned: kit-update
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/banned_cells.py --banned $(KIT_UPDATE_OUT)/banned_cells.txt \
+		$(check_banned_netlist_$(CHECK_BANNED_LEVEL))
 
 # Placed top
 check-placed-views: $(CHECK_BUILD)/mfib_3_place.v

@@ -47,6 +47,24 @@ shard-eco: shard-final
 	$(ORFS_SHARD_ECO) RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS_SHARD_ECO) do-6_report do-gds
 
+# Kit update as an ECO on the routed shard
+# kit_eco.tcl replaces the banned cells of the base variant's final database
+# and repairs it under the raised wire capacitance, into the variant kit. The
+# flow's load step reads LAYER_PARASITICS_FILE, not the platform's
+# SET_RC_TCL, so both name the raised layer RC. The banned list is read when
+# the recipe runs, after kit-update has written it.
+ORFS_SHARD_KIT = $(ORFS_SHARD) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=base \
+	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
+	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
+	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
+	RCX_RULES=$(KIT_UPDATE_OUT)/asap7/rcx_patterns.rules
+
+.PHONY: shard-kit-eco
+shard-kit-eco: FLOW_DONT_USE += $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
+shard-kit-eco: kit-update
+	$(ORFS_SHARD_KIT) RUN_SCRIPT=$(FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
+	$(ORFS_SHARD_KIT) do-6_report do-gds
+
 # A single stage can be rerun from its saved input, for example
 # make shard-do-3_3_place_gp
 shard-do-%:

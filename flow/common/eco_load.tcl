@@ -1,0 +1,62 @@
+# Routed database of the source variant, against its extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_SOURCE_VARIANT)/6_final.odb ../$::env(ECO_SOURCE_VARIANT)/6_final.sdc
+set block [ord::get_db_block]
+
+# Constraints as sign-off reads them
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics of the routed layout
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# so it runs in a session of its own on the source database. One set of
+# extraction rules serves both corners, and each corner reads it, since a
+# single read left the fast corner's hold slack 6 ps off.
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Layout before the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_signature $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_signature $net]
+    }
+}
+
+# Incremental routing from here on
+# The global router routes at the end only the nets that change after this
+# point. A net made before it has no guide, and the detailed router leaves it
+# open.
+set ::eco_round 1
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
