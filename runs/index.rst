@@ -15,6 +15,8 @@ shard_place1     shard     29253a6  placement  +26.1    0        n/a   n/a      
 shard_route1     shard     29253a6  GDS        -25.1    -492     -0.6  0        0 / 2,863 (signoff, 53.5%)
 shard_place2     shard     7784f38  placement  +28.3    0        n/a   n/a      n/a / 16,880 cells synthesized
 shard_route2     shard     a280d30  GDS        +27.5    0        +6.0  0        0 / 3,028 (signoff, 54.1%)
+shard_kit1       shard     3956fc9  kit ECO    +13.7    0        +4.1  n/a      0 / 3,098; 50 new nets left open
+shard_kit2       shard     3956fc9  kit ECO    +9.9     0        +4.6  n/a      0 / 3,098 (signoff, raised RC)
 top_place1       top       3203337  placement  -79.9    -1,356   n/a   n/a      n/a / 84% with the shards
 top_place2       top       902daf5  placement  +9.9     0        -8.4  n/a      n/a / 6,135 (84% with the shards)
 top_grt1         top       5d17b25  global rt  -16.5    -409     -72.3 161,940  n/a / 30 um spine, tree built
@@ -38,4 +40,4 @@ top_cts6         top       dc5cf0a  clock tree -5.1     -24.5    -72.6 n/a      
 top_route6       top       8763ab4  GDS        -37.4    -2,291   -41.5 0        0 / 8,014, signoff: no marker, LVS clean, IR 1.96%
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

@@ -28,3 +28,17 @@ mfib_shard,setup_slack_ns,0.027476
 mfib_shard,synth_cells,16872
 mfib_shard,timed_endpoints,12248
 mfib_shard,wire_length_um,200909
+mfib_shard_kit,bench_hot_shard_lookups_per_cycle,1
+mfib_shard_kit,bench_uniform_lookups_per_cycle,3.9995
+mfib_shard_kit,cell_area_um2,3098.34
+mfib_shard_kit,core_area_um2,26572.9
+mfib_shard_kit,die_area_um2,28037.2
+mfib_shard_kit,excepted_endpoints,0
+mfib_shard_kit,exceptions,2
+mfib_shard_kit,hold_slack_ns,0.004598
+mfib_shard_kit,period_ns,0.9
+mfib_shard_kit,power_mw,57.891
+mfib_shard_kit,setup_slack_ns,0.009941
+mfib_shard_kit,synth_cells,16872
+mfib_shard_kit,timed_endpoints,12248
+mfib_shard_kit,wire_length_um,202177

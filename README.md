@@ -56,6 +56,7 @@ in `signoff/pending`.
 | Shard static IR drop | at most 0.5% (its share of 2.5%) | 0.30% | shard_route2, a280d30 |
 | Shard DRC, LVS, routing, equivalence | clean | clean | shard_route2, a280d30 |
 | Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps | shard_route2, a280d30 |
+| Shard after the kit update (ECO, raised wire capacitance) | sign-off passes, no banned cell | SIGNOFF PASS; +9.9 ps setup at SS, +4.6 ps hold at FF, 0 banned cells | shard_kit2, 3956fc9 |
 | Shard starting utilization | 52% | 51.6% | shard_place1, 29253a6 |
 | Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) | top_place4, 047d3ea |
 | Channels between partitions | at most 12 um | 10.8 um between the shard rows; the 57.2 um spine between the columns is the top's logic region, 19.9% utilized (7,078 um2 of cells in 35,484 um2; its fences are sized for 35 to 45%) | top_route6, 8763ab4 |
