@@ -172,9 +172,11 @@ preparation, which had moved pipe 3's strip reset stage to the spine and so
 lengthened its clock leaf. Since commit 8f6bd43 a register on the far side
 of a shard stays and gets a buffer at the spine's edge.
 
-The level check fails because the shard's sign-off run (shard_route2) reads
-the top's RTL files in its bench, and those changed with the stores; the
-shard is unchanged and its run is to be repeated.
+The level check failed because the shard's sign-off run (shard_route2) reads
+the top's RTL files in its bench, and those changed with the stores. The
+shard's run was repeated on the same layout with the present RTL files
+(SIGNOFF PASS, 29 checks), and ``signoff run --only levels`` at the top then
+passed.
 
 Own checks
 ----------

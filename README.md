@@ -24,9 +24,9 @@ marker after pass 4, and its `signoff` run passes routing, LVS, IR drop
 the goals. It misses setup by 37.4 ps and hold by 41.5 ps at FF (pipe 0's
 strip-to-spine crossing and request inputs), slew on 109 pins and the clock
 slew of 3 pins, all for the scripted ECO, which has not run on it; the drc
-markers left are the 'tool:' row inside the shards. Its level check waits for
-the shard's run to be repeated on the new RTL files. Every open item stands
-in `signoff/pending`.
+markers left are the 'tool:' row inside the shards. The shard's sign-off was
+repeated on the new RTL files (SIGNOFF PASS), and the top's level check
+passes on it. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -88,9 +88,6 @@ view and are estimates. The runs and their records are in `runs/`.
   new views, 677 shard input pins of run top_route3 exceed the 320 ps slew
   limit that those views now state, which the top's repair must fix. A
   top built with the new views (run top_route7) is under way.
-- The level check of the top fails until the shard's sign-off run is
-  repeated, since the shard's bench reads the top's RTL files, which changed
-  with the result stores. The shard itself is unchanged.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
