@@ -201,3 +201,33 @@ since those are the top's own. The lane paths into the shards are no longer
 the worst, but the views of this build still lack the derates and the slew
 tables of commit cb37957, so they read the lanes optimistically; the next
 build of the top uses the new views.
+
+top_route7: the new shard views, to global route
+------------------------------------------------
+
+A second build from synthesis (``build/flow_top_v``, commit 8f6bd43 for its
+global route) used the shard views of commit cb37957, with the derates, the
+input-slew tables and the 320 ps limit on the shard's input pins. It
+stopped after the global route, since the detailed route and the ECO of
+top_route6 could not both run in the session's memory.
+
+====================== ============== ==============
+Figure                 top_route6     top_route7
+====================== ============== ==============
+Placement, setup at SS +21.4 ps       +17.5 ps
+Tree, setup / hold     -5.1 / -72.6   -0.1 / -83.2
+Global route overflow  0 (4 extra)    0 (2 extra)
+Wire                   1,116,827 um   1,127,163 um
+Repair starts at       -163.8 ps      -57.5 ps
+Setup after the stage  +0.02 ps       +0.24 ps
+Hold after the stage   -27.3 ps       -81.0 ps
+====================== ============== ==============
+
+With the new views the placement's repair buffered 33 nets for slew and
+capacitance, and the global route's repair started on a lane into
+``u_shard4`` (``u_shard4/lane0_data[1]``), which the old views hid. The
+preparation moved 16 loads across shards to the spine and reached one
+register by a buffer. Hold repair stopped at -81.0 ps on request inputs
+into ``u_port0``'s port registers (730 endpoints at first): the same class as
+top_route6's, for the ECO.
+

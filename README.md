@@ -86,8 +86,10 @@ view and are estimates. The runs and their records are in `runs/`.
   agree within 8.2 ps on run top_route3. In top_route6 the lanes are not the
   worst paths, and flat timing equals sign-off's there. Timed through the
   new views, 677 shard input pins of run top_route3 exceed the 320 ps slew
-  limit that those views now state, which the top's repair must fix. A
-  top built with the new views (run top_route7) is under way.
+  limit that those views now state, which the top's repair must fix. A top
+  built with the new views (run top_route7) reached the global route with no
+  overflow and +0.24 ps setup, its repair starting on a lane into `u_shard4`
+  that the old views hid; it has not been routed.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
@@ -115,8 +117,8 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (19 min on
-6 cores at ef931e9): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (17 min on
+5 cores at 640a60b): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
