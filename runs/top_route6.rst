@@ -202,6 +202,32 @@ the worst, but the views of this build still lack the derates and the slew
 tables of commit cb37957, so they read the lanes optimistically; the next
 build of the top uses the new views.
 
+ECO on the routed top
+---------------------
+
+The scripted ECO (``eco.tcl`` as in ``make top-eco``, variant eco, 8 and 12
+threads) read top_route6's final database against its own extraction and
+repaired it::
+
+    worst slack max -37.37      worst slack min -43.75      tns max -2289.88   (read)
+    [INFO RSZ-0038] Inserted 167 buffers in 181 nets.                        (slew)
+        final | ... |    5.339 | ... | u_port3/beat_shards\[38\]$_DFF_P_/D     (setup)
+        final | ... |   5.003 |   0.000 | u_store0/entry_slot[20]$_DFF_P_/D     (hold, 269 buffers)
+    ECO: 830 cells added, 61 resized, 4 moved; 1651 nets to route again
+
+Its detailed route then stopped in the first pass, at 60% with about 5,000
+markers::
+
+    [ERROR DRT-1231] Pin u_store1/entry_slot\[29\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_store0/entry_data\[344\]$_DFF_P_/SE does not have access point
+
+Both pins are on scan enable nets of 33 and 41 pins. We tried it twice more:
+with a free site on each side of every new and resized cell, and with the
+cells resized to the same width kept in place. Both stopped on the same two
+pins, so the placement of their neighbours is not the cause, and the two
+changes were taken back. The cause is not yet found, and no ECO database
+was written, so the misses above stand.
+
 top_route7: the new shard views, to global route
 ------------------------------------------------
 

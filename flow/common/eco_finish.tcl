@@ -1,16 +1,4 @@
 # Legalize with the unchanged cells locked
-# At the top, new and resized cells keep ECO_PAD_SITES free sites on each
-# side: a hold buffer placed against a scan flop left the flop's scan enable
-# pin without an access point (DRT-1231) in the top's first ECO.
-if {[env_var_exists_and_non_empty ECO_PAD_SITES] && $::env(ECO_PAD_SITES) > 0} {
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]
-            || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-            dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES)
-        }
-    }
-}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -106,7 +106,6 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-export ECO_PAD_SITES = 1
 
 # Finishing
 # The shards' layout is merged into the top's GDS.

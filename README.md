@@ -23,8 +23,9 @@ marker after pass 4, and its `signoff` run passes routing, LVS, IR drop
 (1.96% against 2%), grid, equivalence, the bench on the final netlist and
 the goals. It misses setup by 37.4 ps and hold by 41.5 ps at FF (pipe 0's
 strip-to-spine crossing and request inputs), slew on 109 pins and the clock
-slew of 3 pins, all for the scripted ECO, which has not run on it; the drc
-markers left are the 'tool:' row inside the shards. The shard's sign-off was
+slew of 3 pins. The scripted ECO repaired the first three on its own
+extraction, but its detailed route stopped on two pins without access
+(DRT-1231), so no ECO database exists. The drc markers left are the 'tool:' row inside the shards. The shard's sign-off was
 repeated on the new RTL files (SIGNOFF PASS), and the top's level check
 passes on it. Every open item stands in `signoff/pending`.
 
@@ -73,8 +74,11 @@ view and are estimates. The runs and their records are in `runs/`.
   at SS on pipe 0's crossing from the strip into the spine, hold by 41.5 ps
   at FF on request inputs whose port registers are clocked up to 75 ps after
   the ports' mean (the flow's hold repair stops at -27.5 ps with RSZ-0064),
-  and slew on 109 pins. These are for the scripted ECO (`make top-eco`),
-  which has not run on this build.
+  and slew on 109 pins. The scripted ECO (`make top-eco`) repaired them on
+  its own extraction (+5.3 ps setup, +5.0 ps hold, 181 slew nets), but its
+  detailed route stopped three times with DRT-1231 on the same two scan
+  enable pins in `u_store0` and `u_store1`, and wrote no database; the cause
+  is not yet found.
 - Three clock pins of run top_route6 reach 149 ps of slew at TT against
   60 ps: the global route's preparation moved a register across a shard to
   the spine and so lengthened its clock leaf. Since commit 8f6bd43 such a
