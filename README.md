@@ -121,8 +121,8 @@ view and are estimates. The runs and their records are in `runs/`.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (17 min on
-5 cores at 640a60b): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (12 min on
+12 cores at a7e6a79): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
