@@ -26,22 +26,39 @@ bench:
 	signoff run signoff/mfib.toml --only lock,design,bench
 
 # Sign-off of both levels from a clean checkout
-# Both flows run to GDS, then the sign-off command at each level and the
-# project's own checks. Every step runs even after a failure, and the
-# target fails if any of them did.
+# Both flows run to GDS; the top's timing ECO on its routed database gives the
+# frozen top. The kit update then runs as an ECO on the frozen shard and on
+# the frozen top. The sign-off command judges all four builds, and the
+# project's own checks run on the frozen and on the kit build. Every step runs
+# even after a failure, and the target fails if any of them did.
 SIGNOFF_OUT = build/signoff
 OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing check-clocks check-slvt check-ir-sum
+KIT_CHECKS = CHECK_BUILD=$(abspath build/own_sta_kit) SIM_BUILD=$(abspath build/own_sim_kit) \
+	CHECK_SHARD_VARIANT=kit CHECK_TOP_VARIANT=kit CHECK_TOP_VIEWS=$(abspath build/flow_top/shard_kit) \
+	CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard_kit) CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_kit)
 
-.PHONY: own-checks
+.PHONY: own-checks own-checks-kit
 signoff:
 	$(MAKE) shard-final
-	$(MAKE) top-final
+	$(MAKE) top-eco
+	$(MAKE) shard-kit-eco
+	$(MAKE) top-kit-eco
 	$(MAKE) handoff-pins
 	status=0; \
 	signoff run signoff/mfib_shard.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard --record || status=1; \
 	signoff run signoff/mfib.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib --record || status=1; \
+	signoff run signoff/mfib_shard_kit.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard_kit --record || status=1; \
+	signoff run signoff/mfib_kit.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_kit --record || status=1; \
 	$(MAKE) -k own-checks CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard) \
 		CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib) || status=1; \
+	$(MAKE) -k own-checks-kit || status=1; \
+	exit $$status
+
+own-checks-kit:
+	status=0; \
+	$(MAKE) -k own-checks $(KIT_CHECKS) || status=1; \
+	$(MAKE) check-banned $(KIT_CHECKS) CHECK_BANNED_LEVEL=shard || status=1; \
+	$(MAKE) check-banned $(KIT_CHECKS) CHECK_BANNED_LEVEL=top || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -38,7 +38,6 @@ $(CHECK_BUILD)/liberty/%.lib: $(CHECK_LIB_DIR)/%.lib
 
 # Shard
 # Sign-off's extraction is taken where it exists, else the flow's.
-CHECK_SHARD_VARIANT ?= base
 CHECK_SHARD_RESULTS ?= $(CHECK_DIR)/build/flow/mfib_shard/results/asap7/mfib_shard/$(CHECK_SHARD_VARIANT)
 CHECK_SHARD_NETLIST ?= $(CHECK_SHARD_RESULTS)/6_final.v
 CHECK_SHARD_ODB ?= $(CHECK_SHARD_RESULTS)/6_final.odb
@@ -52,7 +51,7 @@ CHECK_SHARD_SPEF_FF ?= $(call check_shard_spef,FF)
 # Top
 # CHECK_TOP_STAGE=place times the placed top on its netlist and placement
 # parasitics, written below, while there is no routed top.
-CHECK_TOP_RESULTS ?= $(CHECK_DIR)/build/flow_top/results/asap7/mfib/base
+CHECK_TOP_RESULTS ?= $(CHECK_DIR)/build/flow_top/results/asap7/mfib/$(if $(filter place,$(CHECK_TOP_STAGE)),base,$(CHECK_TOP_VARIANT))
 CHECK_TOP_SIGNOFF ?= $(CHECK_DIR)/build/signoff/mfib
 CHECK_TOP_VIEWS ?= $(CHECK_DIR)/build/flow_top/shard
 CHECK_TOP_SDC_func ?= $(CHECK_DIR)/constraints/mfib.sdc

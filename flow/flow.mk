@@ -40,12 +40,16 @@ shard-final:
 # eco.tcl repairs the base variant's final database and writes the fill
 # stage of the variant eco, from which the flow's own final report and GDS
 # steps write eco/6_final.*.
+# The flow copies 6_final.sdc from the route stage, which an ECO variant
+# lacks, so the recipe copies the ECO's own.
 ORFS_SHARD_ECO = $(ORFS_SHARD) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
+SHARD_VARIANT_RESULTS = $(FLOW_BUILD)/mfib_shard/results/asap7/mfib_shard
 
 .PHONY: shard-eco
 shard-eco: shard-final
 	$(ORFS_SHARD_ECO) RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS_SHARD_ECO) do-6_report do-gds
+	cp $(SHARD_VARIANT_RESULTS)/eco/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/eco/6_final.sdc
 
 # Kit update as an ECO on the routed shard
 # kit_eco.tcl replaces the banned cells of the base variant's final database
@@ -64,6 +68,7 @@ shard-kit-eco: FLOW_DONT_USE += $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.
 shard-kit-eco: kit-update
 	$(ORFS_SHARD_KIT) RUN_SCRIPT=$(FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_SHARD_KIT) do-6_report do-gds
+	cp $(SHARD_VARIANT_RESULTS)/kit/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/kit/6_final.sdc
 
 # A single stage can be rerun from its saved input, for example
 # make shard-do-3_3_place_gp

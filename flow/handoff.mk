@@ -5,45 +5,54 @@ HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_SHARD_BUILD ?= $(HANDOFF_ROOT)/build/flow/mfib_shard
 HANDOFF_TOP_BUILD ?= $(HANDOFF_ROOT)/build/flow_top
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff
-HANDOFF_ECO_VARIANT ?= eco
 HANDOFF_THREADS ?= 1
+
+# Builds
+# The frozen shard is the variant base and the frozen top the variant eco,
+# which the top's timing ECO writes from its routed base variant. The kit
+# update's ECO build is the variant kit at both levels.
+HANDOFF_SHARD_FROZEN ?= base
+HANDOFF_TOP_FROZEN ?= eco
+HANDOFF_KIT_VARIANT ?= kit
 
 # One level and variant in a make of its own
 handoff_make = $(MAKE) --no-print-directory HANDOFF_LEVEL=$(1) HANDOFF_BUILD=$(2) HANDOFF_VARIANT=$(3)
 
-.PHONY: handoff handoff-shard handoff-top handoff-shard-eco handoff-top-eco handoff-pins doc-pins
+.PHONY: handoff handoff-shard handoff-top handoff-shard-kit handoff-top-kit handoff-pins doc-pins
 
-handoff: handoff-shard handoff-top
+handoff: handoff-shard handoff-top handoff-shard-kit handoff-top-kit
 
 handoff-shard:
-	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),base) handoff-level
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_FROZEN)) handoff-level
 
 handoff-top:
-	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),base) handoff-level
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level
 
-handoff-shard-eco:
-	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_ECO_VARIANT)) handoff-level
+handoff-shard-kit:
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level
 
-handoff-top-eco:
-	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_ECO_VARIANT)) handoff-level
+handoff-top-kit:
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level
 
 # Pin order tables
-# handoff-pins writes the tables that sign-off compares with the committed
-# ones, and doc-pins commits them.
+# handoff-pins writes the tables of the frozen builds, which sign-off
+# compares with the committed ones, and doc-pins commits them.
 handoff-pins:
-	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),base) handoff-level-pins
-	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),base) handoff-level-pins
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_FROZEN)) handoff-level-pins
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level-pins
 
 doc-pins: handoff-pins
 	mkdir -p $(HANDOFF_ROOT)/doc/pins
-	cp $(HANDOFF_OUT)/base/mfib_shard/mfib_shard_pins.csv $(HANDOFF_ROOT)/doc/pins/mfib_shard.csv
-	cp $(HANDOFF_OUT)/base/mfib/mfib_pins.csv $(HANDOFF_ROOT)/doc/pins/mfib.csv
+	cp $(HANDOFF_OUT)/$(HANDOFF_SHARD_FROZEN)/mfib_shard/mfib_shard_pins.csv $(HANDOFF_ROOT)/doc/pins/mfib_shard.csv
+	cp $(HANDOFF_OUT)/$(HANDOFF_TOP_FROZEN)/mfib/mfib_pins.csv $(HANDOFF_ROOT)/doc/pins/mfib.csv
 
 ifdef HANDOFF_LEVEL
 HANDOFF_RESULTS = $(HANDOFF_BUILD)/results/asap7/$(HANDOFF_LEVEL)/$(HANDOFF_VARIANT)
 HANDOFF_DIR = $(HANDOFF_OUT)/$(HANDOFF_VARIANT)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_OUT)/work/$(HANDOFF_VARIANT)/$(HANDOFF_LEVEL)
-HANDOFF_PLATFORM = $(TOP_FLOW_HOME)/platforms/asap7
+# The kit build is extracted and characterised on the updated platform.
+HANDOFF_IS_KIT = $(filter $(HANDOFF_KIT_VARIANT),$(HANDOFF_VARIANT))
+HANDOFF_PLATFORM = $(if $(HANDOFF_IS_KIT),$(KIT_UPDATE_OUT)/asap7,$(TOP_FLOW_HOME)/platforms/asap7)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_KIT_slow = SS
 HANDOFF_KIT_typical = TT
@@ -80,7 +89,7 @@ $(HANDOFF_NAME)_pins.csv: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_ROOT)/scripts
 $(HANDOFF_WORK)/view.sdc: $(HANDOFF_RESULTS)/6_final.sdc | $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-handoff_macro_libs = $(if $(filter mfib,$(HANDOFF_LEVEL)),$(HANDOFF_BUILD)/shard/mfib_shard_$(1).lib)
+handoff_macro_libs = $(if $(filter mfib,$(HANDOFF_LEVEL)),$(HANDOFF_BUILD)/$(if $(HANDOFF_IS_KIT),shard_kit,shard)/mfib_shard_$(1).lib)
 
 # The shard's clock pin is taken at the top's feed, as in the top's views.
 # What feeds the top's own clock port is the integrator's, so that port is
@@ -107,7 +116,7 @@ $(HANDOFF_NAME).lef: $(HANDOFF_WORK)/mfib_shard_slow.lib | $(HANDOFF_DIR)
 # Parasitics
 # Sign-off's extraction is taken when its run read this very database, which
 # its report names by hash. Otherwise the database is extracted here.
-HANDOFF_SIGNOFF_RUN ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)
+HANDOFF_SIGNOFF_RUN ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)$(if $(HANDOFF_IS_KIT),_kit)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
 
 $(HANDOFF_SPEF) &: $(HANDOFF_RESULTS)/6_final.odb | $(HANDOFF_DIR) $(HANDOFF_WORK)

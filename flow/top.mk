@@ -38,7 +38,8 @@ TOP_VIEW_CLOCK_SLEW_fast ?= 35 31
 
 $(TOP_VIEWS)/mfib_shard.sdc: $(wildcard $(SHARD_ODB))
 	mkdir -p $(TOP_VIEWS)
-	grep -v '^set_driving_cell' $(SHARD_RESULTS)/$(SHARD_STAGE).sdc > $@
+	grep -v '^set_driving_cell' $(SHARD_RESULTS)/$(SHARD_STAGE).sdc > $@.part
+	mv $@.part $@
 
 $(TOP_VIEWS)/mfib_shard_slow.lib $(TOP_VIEWS)/mfib_shard.lef &: $(TOP_VIEWS)/mfib_shard.sdc
 	VIEW_CORNER=slow VIEW_LIBS="$(call top_corner_libs,SS)" VIEW_DIR=$(TOP_VIEWS) \
@@ -135,6 +136,42 @@ ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
 top-eco: top-final
 	$(ORFS_TOP_ECO) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS_TOP_ECO) do-6_report do-gds
+	cp $(TOP_BUILD)/results/asap7/mfib/eco/6_1_fill.sdc $(TOP_BUILD)/results/asap7/mfib/eco/6_final.sdc
+
+# Kit update as an ECO on the frozen top
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco,
+# after its timing ECO) and repairs it under the raised wire capacitance, into
+# the variant kit. It times the shards through views of the shard's kit
+# build, written as the frozen views are, one corner a session, into a folder
+# of their own. As for the shard, the flow's load step reads
+# LAYER_PARASITICS_FILE, so both it and SET_RC_TCL name the raised layer RC,
+# and the banned list is read when the recipe runs, after kit-update.
+TOP_KIT_SOURCE ?= eco
+TOP_KIT_VIEWS = $(TOP_BUILD)/shard_kit
+SHARD_KIT_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/kit)
+TOP_KIT_BANNED = $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
+ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW_DIR)/mfib/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	TOP_VIEWS=$(TOP_KIT_VIEWS) \
+	SHARD_GDS=$(SHARD_KIT_RESULTS)/6_final.gds \
+	NUM_CORES=$(TOP_NUM_CORES) \
+	DONT_USE_CELLS="$(TOP_DONT_USE) $(TOP_KIT_BANNED)" \
+	FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) \
+	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
+	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
+	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
+	RCX_RULES=$(KIT_UPDATE_OUT)/asap7/rcx_patterns.rules
+
+.PHONY: top-kit-views top-kit-eco
+top-kit-views:
+	$(MAKE) --no-print-directory TOP_VIEWS=$(TOP_KIT_VIEWS) SHARD_RESULTS=$(SHARD_KIT_RESULTS) top-views
+
+top-kit-eco: kit-update
+	$(MAKE) --no-print-directory top-kit-views
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
+	$(ORFS_TOP_KIT) do-6_report do-gds
+	cp $(TOP_BUILD)/results/asap7/mfib/kit/6_1_fill.sdc $(TOP_BUILD)/results/asap7/mfib/kit/6_final.sdc
 
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)

@@ -3,7 +3,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $cells_before $name] eq [cell_signature $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -75,7 +75,28 @@ puts "ECO: [dict get $changes added] cells added, [dict get $changes resized] re
 # Routing of the changed nets
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Full route from the guides
+# On the top the router stopped with DRT-1231 on pins of unchanged flops
+# beside changed cells, five times in two attempts, and each stop threw away
+# the passes before it. With ECO_ROUTE_ALL = 1 every wire goes, and the
+# router routes the whole block from the guides, which gives every pin new
+# access; only the changed nets have new guides.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "ECO: wires of all $cleared routed nets removed, the block is routed from its guides"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+source [file join [file dirname [info script]] route_part.tcl]
+route_part eco_finish.tcl -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

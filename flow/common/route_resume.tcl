@@ -7,30 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
-# Pins without access
-# A continued route can stop with DRT-1231 on a pin of a net that it did not
-# touch. The wires of that net are removed and the part is run again.
-proc route_part {args} {
-    set block [ord::get_db_block]
-    for {set attempt 0} {$attempt < 10} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-            error $message
-        }
-        set net [[$block findITerm $pin] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "route_resume.tcl: wires of [$net getName] removed for $pin"
-    }
-    error "route_resume.tcl: pins without access after $attempt attempts"
-}
+source [file join [file dirname [info script]] route_part.tcl]
 
 # A route that the last part or the stage left without markers (an empty
 # marker report) goes straight to the antennas, since a further pass would
@@ -42,7 +19,7 @@ if {[file exists $drc_report] && [file size $drc_report] == 0} {
     set markers 0
     puts "route_resume.tcl: no markers in $drc_report"
 } else {
-    route_part {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
+    route_part route_resume.tcl {*}$route_args -droute_end_iter $::env(RESUME_ITERATIONS)
     set markers [detailed_route_num_drvs]
     puts "route_resume.tcl: $markers markers after pass $::env(RESUME_ITERATIONS)"
 }
@@ -52,7 +29,7 @@ if {$markers == 0} {
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        route_part {*}$route_args
+        route_part route_resume.tcl {*}$route_args
         incr rounds
     }
     check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

@@ -106,6 +106,12 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# A register farther than this from its clock leaf's driver goes back beside
+# it (eco_clock_leaves.tcl).
+export ECO_CLOCK_LEAF_UM = 80
+# The ECO's detailed route starts from the guides, not from the routed
+# wires (eco_finish.tcl).
+export ECO_ROUTE_ALL = 1
 
 # Finishing
 # The shards' layout is merged into the top's GDS.
