@@ -127,26 +127,40 @@ top-routed: top-route
 		part=$$((part + 1)); \
 	done
 
-# Timing and slew ECO on the routed top, as for the shard: eco.tcl repairs
-# the base variant's final database and writes the fill stage of the
-# variant eco, from which the flow writes eco/6_final.*.
-ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
+# Timing and slew ECO on the routed top
+# eco.tcl repairs a variant's final database into the fill stage of the
+# next, from which the flow writes its 6_final.*. The first round (eco) reads
+# the routed base variant; it timed its new buffers' nets without wire and
+# left lanes 183 ps short (run top_eco1), so a second round (eco2) repairs on
+# the first round's extraction with setup moves that make no new net and a
+# wider slew margin. eco_clock_vt.tcl then gives the drivers of slow register
+# clock pins the SLVT flavour. eco2 is the frozen top. The flow copies
+# 6_final.sdc from the route stage, which an ECO variant lacks, so the
+# recipe copies the ECO's own.
+TOP_FROZEN = eco2
+top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
+top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) \
+	RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
 
 .PHONY: top-eco
 top-eco: top-final
-	$(ORFS_TOP_ECO) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_TOP_ECO) do-6_report do-gds
-	cp $(TOP_BUILD)/results/asap7/mfib/eco/6_1_fill.sdc $(TOP_BUILD)/results/asap7/mfib/eco/6_final.sdc
+	$(call top_eco_round,eco,base,ECO_SLEW_MARGIN=10 ECO_SETUP_MOVES=all)
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
+	cp $(call top_variant_results,eco)/6_1_fill.sdc $(call top_variant_results,eco)/6_final.sdc
+	$(call top_eco_round,eco2,eco)
+	$(ORFS_TOP) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $(call top_variant_results,eco2)/6_1_fill.sdc $(call top_variant_results,eco2)/6_final.sdc
 
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco2,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder
 # of their own. As for the shard, the flow's load step reads
 # LAYER_PARASITICS_FILE, so both it and SET_RC_TCL name the raised layer RC,
 # and the banned list is read when the recipe runs, after kit-update.
-TOP_KIT_SOURCE ?= eco
+TOP_KIT_SOURCE ?= $(TOP_FROZEN)
 TOP_KIT_VIEWS = $(TOP_BUILD)/shard_kit
 SHARD_KIT_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/kit)
 TOP_KIT_BANNED = $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
@@ -170,8 +184,9 @@ top-kit-views:
 top-kit-eco: kit-update
 	$(MAKE) --no-print-directory top-kit-views
 	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP_KIT) do-6_report do-gds
-	cp $(TOP_BUILD)/results/asap7/mfib/kit/6_1_fill.sdc $(TOP_BUILD)/results/asap7/mfib/kit/6_final.sdc
+	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)

@@ -103,15 +103,24 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 # Repair on the extracted parasitics of the routed top. The slew margin
 # clears the long lane and scan nets that the global route left over the
 # limit.
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 # A register farther than this from its clock leaf's driver goes back beside
 # it (eco_clock_leaves.tcl).
 export ECO_CLOCK_LEAF_UM = 80
+# Register clock pins slower than this at SS get an SLVT driver after the
+# ECO's route (eco_clock_vt.tcl). 80 ps at SS read 56 ps at TT on top_eco1,
+# against the 60 ps limit there.
+export ECO_CLOCK_SLEW_PS = 80
 # The ECO's detailed route starts from the guides, not from the routed
 # wires (eco_finish.tcl).
 export ECO_ROUTE_ALL = 1
+# The repair times new nets without wire, so its setup repair keeps to
+# moves that make no new net, and the slew repair, which must buffer, keeps
+# a small margin: at 30% it buffered 726 nets of the second round, against
+# 43 pins over the limit (eco_load.tcl, eco_repair.tcl).
+export ECO_SETUP_MOVES = size
 
 # Finishing
 # The shards' layout is merged into the top's GDS.
