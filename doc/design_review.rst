@@ -272,7 +272,11 @@ to D8 come from a review of the design after its first routed top.
        credit rule keeps ``O(t + 1) + G(t)`` at most eight, so one entry of
        flops in each of the eight queues serves no function.
      - minor
-     - Open.
+     - Open. The credit rule and the top's copy of each queue's occupancy
+       live in the request crossbar (``mfib_request_xbar``) of the top, so
+       using the eighth entry changes the top's RTL and needs a new top from
+       synthesis, with its place, tree, route and ECO rounds. The frozen top
+       of this release (run top_eco2) keeps the seven-entry rule.
      - ``hot_shard``
    * - D8
      - The scan chains ending on ungated flops (for the scan inputs' hold and

@@ -1,51 +1,261 @@
 Integration notes
 =================
 
-These notes are for the owners of the pipeline block and the chip top who
-place ``mfib``. The ports and their timing are specified in the Interface
-document, and the floorplan and power plan in the plan.
+``mfib`` is a hard block of 495.9 x 619.9 um on ASAP7 whose buses all land on
+its west edge. It contains eight placements of the partition ``mfib_shard``,
+each with eight ``fakeram_256x128`` macros, and runs on one clock, ``clk``, at
+900 ps at SS. Behaviour at the ports is specified in the Interface document,
+and the floorplan, clocking and power grid in the plan.
 
-Hand-off
---------
+The top is not yet signed off. The frozen top is the second round of timing
+ECO on the routed database of run top_route6 (run top_eco2), and the
+top-level figures below are its sign-off's unless another run is named.
 
-The hand-off of each build is the GDS, the netlists of both levels, the
-Liberty timing views of the top at the slow and fast corners, the LEF of the
-top and the pin order, with the frozen build that the ECO build came from.
-``make`` builds each view from the committed sources. Until the top is routed
-and signed off, none of these views exists, and the README says so.
+Pins
+----
 
-Pins and placement
-------------------
+Every signal pin of the top is on the west edge on M4, except the scan pins,
+which are on the south edge on M5. The buses follow the pipeline block's
+order, with pipes 0 to 3 from south to north on a 0.096 um pitch. Within a
+pipe the pins run northward as ``req<p>_valid``, ``req<p>_ready``,
+``req<p>_data[0]`` to ``[87]``, ``res<p>_valid`` and ``res<p>_data[0]`` to
+``[27]``. ``clk`` and ``rst_n`` sit between pipes 1 and 2 at mid-height.
+Positions are pin centres from the lower left corner of the die.
 
-Every wide bus lands on the west edge in the pipeline block's pin order:
-pipes 0 to 3 from south to north, each request bus beside its result bus,
-bits ascending northward. ``clk`` and ``rst_n`` sit at mid-height of the west
-edge, and the scan pins on the south edge. Signal routing stays on M1 to M7,
-and M8 and M9 carry the block's power mesh, which the chip's grid feeds from
-above.
+=========================== ===== ======= ========== =====================
+Pins                        Edge  Layer   Order      Position (um)
+=========================== ===== ======= ========== =====================
+pipe 0                      west  M4      0 to 118   y 159.56 to 170.89
+pipe 1                      west  M4      119 to 237 y 298.48 to 309.80
+``clk``                     west  M4      238        y 309.90
+``rst_n``                   west  M4      239        y 310.00
+pipe 2                      west  M4      240 to 358 y 310.09 to 321.42
+pipe 3                      west  M4      359 to 477 y 449.00 to 460.33
+``scan_in[0]`` to ``[7]``   south M5      0 to 7     x 250.28 to 257.00
+``scan_en``                 south M5      8          x 257.96
+``scan_out[0]`` to ``[7]``  south M5      9 to 16    x 258.92 to 265.64
+``VDD``                     grid  M9      23 stripes x 14.8 to 490.0
+``VSS``                     grid  M9      23 stripes x 4.0 to 479.2
+=========================== ===== ======= ========== =====================
 
-Timing at the pins
-------------------
+The full tables are committed as ``doc/pins/mfib.csv`` and, for the
+partition, ``doc/pins/mfib_shard.csv``, whose signal pins are all on the east
+edge on M4. ``make doc-pins`` writes both from the final databases of the
+frozen builds, and sign-off compares each committed table with the one
+written from the layout it reads. They were equal in the sign-off of run
+top_eco2 and in that of run shard_route2.
 
-Request inputs are budgeted at 360 ps outside the block and result outputs at
-405 ps, both counted from the mean clock arrival at the block's port
-registers, at SS with 27 ps of setup and 8 ps of hold uncertainty. The port
-registers sit on one branch of the block's clock tree within 30 ps of their
-mean, so the pipeline block must deliver its request data against that mean
-arrival, not against the clock pin.
+Signals route on M1 to M7 in the top and on M1 to M6 in the shards, and M8
+and M9 carry only the power mesh. The routing check of run top_eco2 found
+no signal net above M7. The LEF abstract blocks each layer that the block
+occupies over its whole area, so chip signals must route around ``mfib``.
 
-Clock and reset
----------------
+Timing at the ports
+-------------------
 
-The block has one clock, ``clk``, at 900 ps in functional mode and 10 ns in
-scan shift. ``rst_n`` is asynchronous and synchronized inside. It must be held
-low for at least 8 cycles with the clock running, and ``ready`` rises on all
-pipes 263 cycles after the first edge that samples it high.
+``clk`` is the only clock. The block is timed in two modes, ``func`` at 900 ps
+and ``shift`` at 10 ns, with 27 ps of setup and 8 ps of hold uncertainty and
+5% OCV. A port budget is the time allowed outside the block. Every budget
+counts from the mean clock arrival at the top's registers, not from the
+``clk`` pin, so the insertion delay of the top's tree is not charged to it.
+The SDC takes that reference at the register nearest the mean
+(``at_mean_arrival``), and every port register must lie within 45 ps of it.
 
-Power
------
+=================================== ====== ============ ============
+Ports                               Mode   Outside, max Outside, min
+=================================== ====== ============ ============
+``req<p>_valid``, ``req<p>_data``   func   360 ps in    0
+``req<p>_ready``                    func   405 ps out   0
+``res<p>_valid``, ``res<p>_data``   func   405 ps out   0
+``scan_en``, ``scan_in``            func   360 ps in    0
+``scan_out``                        func   405 ps out   0
+every data port                     shift  2,000 ps     0
+=================================== ====== ============ ============
 
-Each SRAM is counted at 3 mW, 192 mW for the block's 64. The static IR-drop
-target of 2.5% is split 0.5% inside each shard and 2.0% across the top's grid,
-so the chip's grid must deliver the supply at the block's M9 straps with its
-own drop accounted outside the block.
+Sign-off drives every input from a ``BUFx4_ASAP7_75t_L`` and loads every
+output with 4 fF. ``rst_n`` is asynchronous, so only its wire to the first
+synchronizer stage is bounded (900 ps) and its hold is not checked.
+
+The mean arrival counts only the top's own registers, not those inside the
+shards. For the budgets to hold on the chip, the pipeline block's registers
+on these paths must be clocked at about the same time as the port registers,
+so the chip's tree must reach ``clk`` ahead of them by this insertion delay.
+
+========================================== ========= ========= =========
+Figure (run top_eco2)                      SS        TT        FF
+========================================== ========= ========= =========
+mean clock arrival at the top's registers  542.6 ps  422.6 ps  355.6 ps
+worst port register off the mean           38.7 ps   34.3 ps   31.1 ps
+========================================== ========= ========= =========
+
+Run top_eco2 meets the output budgets with +250.5 ps of setup at SS
+(``res1_data[4]``) and +36.0 ps of hold at FF (``res3_data[20]``). Inside
+the block it misses setup by 79.7 ps
+at SS on pipe 0's crossing from the strip into the spine, and hold by 1.6 ps
+at FF on one lane into ``u_shard1``. Both stand open for the next ECO
+round.
+
+The Liberty abstract is written from the routed database with the clock
+propagated, so its arcs include the top's insertion delay and count from the
+``clk`` pin, which is taken at an ideal edge. Each corner is written in an
+OpenROAD session of its own from the sign-off SDC without
+``set_driving_cell``, because ``write_timing_model`` would otherwise add the
+clock port's driver to every arc. Every input pin carries the kit's 320 ps
+slew limit. An arc has one table for both analyses, filled from the late one,
+so hold read through the abstract can be optimistic (by up to 26 ps at SS in
+the shard's views). Hold at the ports is best checked on the netlist and SPEF.
+
+Reset and init_done
+-------------------
+
+``rst_n`` is asynchronous to ``clk`` and enters a two-flop synchronizer, so it
+can come from any clock domain of the chip. It must be held low for at least
+8 cycles with ``clk`` running. Take ``E1`` as the first rising edge that
+samples it low. Then ``req<p>_ready`` is low from ``E3``, ``res<p>_valid`` is
+low from ``E4``, and every state register is reset by ``E8``. Results due
+before ``E4`` still appear, and the other beats accepted before ``E3`` are
+dropped without a result.
+
+After release, each shard writes the all-zero codeword to all 256 buckets of
+its eight ways and raises its ``init_done``. This flag is internal to ``mfib``
+and is not a port. The top lets ``ready`` rise only when all eight flags are
+high, so ``req<p>_ready`` rises on all four pipes at edge ``R1 + 263``, where
+``R1`` is the first edge that samples ``rst_n`` high. A beat can be accepted
+in the cycle after that edge, and this rise of ``ready`` is the pipeline
+block's only sign that initialisation has ended. The four-state simulation of
+run top_eco2's gate netlists passed with this timeline (the Interface
+document, section Reset, has the full rules).
+
+Configuration beats
+-------------------
+
+Table writes and the hash seed arrive on pipe 0 only, as beats with
+``req0_data[87]`` set. On pipes 1 to 3 that bit is ignored. The type is in
+bits 86:85, and the fields are given in the Interface document, section
+Request beats.
+
+==== ========= ====================================================
+Type Beat      Result
+==== ========= ====================================================
+0    stage     none, loads the staging register (key and way)
+1    write     one all-zero acknowledgement on ``res0``
+2    seed      one all-zero acknowledgement on ``res0``
+3    reserved  one all-zero acknowledgement on ``res0``
+==== ========= ====================================================
+
+An acknowledgement is a result like any other, exactly 20 cycles after the
+beat's issue and in pipe 0's order. It reads the same as a miss with bit 27
+clear, so the pipeline block tells the two apart by order. Pipe 0's results
+come in the order its beats were accepted, and a stage beat returns none. A
+lookup on any pipe accepted after a write's acknowledgement has appeared on
+``res0`` sees that write, and before then the order is free. A seed change
+leaves the entries in the buckets of the old hash, so the seed should be set
+while the table is empty (the Interface document, section Ordering).
+
+Supply and power
+----------------
+
+The supply pins are 23 ``VDD`` and 23 ``VSS`` vertical stripes on M9, 21.6 um
+apart, and the chip's grid must reach every one of them. Inside, the top joins each shard's M6 supply
+straps from M7 and carries its mesh on M8 and M9. The static IR-drop budget
+of 2.5% is split between 0.5% in each shard and 2.0% in the top's grid, from
+M9 down to the shard pins. Sign-off takes the M9 stripes as ideal supplies, so
+any drop in the chip's grid comes on top of these figures.
+
+The SRAM has only a typical view, and its power is only what that view and
+the 3 mW per macro of the sign-off settings give, so every power and IR figure
+is an estimate. The activity comes from the bench's ``workload`` run without
+cell delays, which leaves glitch power out.
+
+================================================ ============= ============
+Figure (estimates, workload, TT)                 Value         Run
+================================================ ============= ============
+power of the block, with 460.1 mW in the shards  504.7 mW      top_eco2  
+power of one shard (49.0 mW of it in the SRAMs)  57.5 mW       shard_route2
+static drop in the shard, VDD and VSS            0.20%, 0.30%  shard_route2
+static drop in the top's grid, VDD and VSS       1.39%, 1.45%  top_eco2  
+sum of both levels (``make check-ir-sum``)       1.76%         top_eco2  
+================================================ ============= ============
+
+Scan
+----
+
+Every flip-flop is a scan flop. The top has eight chains from ``scan_in[s]``
+to ``scan_out[s]``, and chain ``s`` threads shard ``s``. The chains are
+stitched by location in the layout, so the RTL ties ``scan_out`` low and the
+chains exist only in the netlist. In run top_eco2 chains 0 to 6 hold 3,660
+flops each and chain 7 holds 3,655. Chain 7 inverts, so its ``scan_out``
+gives the complement of what was shifted in. The scan flush of the run's
+netlists passed on all eight chains.
+
+``scan_en`` must be held low in functional operation. The ``func`` SDC sets
+it to 0, and sign-off's equivalence proofs hold it and each shard's
+``scan_in`` at 0, so functional behaviour is proved only with it low. There
+is no separate test-mode pin. ``scan_en`` also drives the test enable of every
+clock gate and holds the gates open during shift. The ``shift`` mode runs
+``clk`` at 10 ns (100 MHz) with ``scan_en`` high for the whole mode. Sign-off
+has no mode for capture.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one set of views for each of four builds into
+``build/handoff/<variant>/<level>/``. It runs no flow and reads the final
+databases that ``make shard-final``, ``make top-eco``, ``make shard-kit-eco``
+and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
+
+===================== ============ ======= ================================
+Target                Level        Variant Build
+===================== ============ ======= ================================
+``handoff-shard``     mfib_shard   base    frozen shard, run shard_route2
+``handoff-top``       mfib         eco2    frozen top, run top_eco2
+``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, shard_kit2
+``handoff-top-kit``   mfib         kit     kit ECO on the frozen top
+===================== ============ ======= ================================
+
+Each set contains the GDS, the gate-level netlist, the LEF abstract, the
+Liberty abstract and SPEF at SS, TT and FF, one SDC per sign-off mode, the pin
+order table and ``manifest.sha256``. The top's Liberty abstract reads the
+shard views that the top was built with. The SDCs source the sign-off tool's
+``sdc.tcl`` for ``at_mean_arrival``, so they can only be read where that file
+is installed. The SPEF is copied from the sign-off run when that run read the
+same database, and is otherwise extracted with the platform's rules. The kit
+sets are characterised and extracted on the updated platform.
+
+The manifest is written last, so a folder without one is incomplete. Its
+first line gives the commit and the number of files changed in the work tree
+(0 for a build from a clean checkout), and its second line the source of the
+SPEF. The checksums below them are checked in the folder with::
+
+    cd build/handoff/eco/mfib
+    head -2 manifest.sha256
+    sha256sum -c manifest.sha256
+
+Kit update
+~~~~~~~~~~
+
+The late kit update bans the smallest drive of INV, BUF, NAND2 and NOR2 in
+every Vt, and every four-input AOI and OAI cell. It also raises wire
+capacitance by 10% on M1 to M3 and by 6% on M4 to M7. ``make kit-update``
+builds the updated platform from the installed one. The kit ECO replaces each
+banned cell of the frozen database in place, by the next allowed drive or by
+the AO or OA gate of the same inputs with an inverter behind it. It then
+repairs timing under the raised capacitance, legalizes only the changed cells
+and routes the changed nets incrementally. The RTL, pins, pin order, outline
+and macro placement are kept, and the sign-off of run shard_kit2 found no
+change to the shard's pins, pin order or outline.
+
+============================= ================ ============
+Shard figure                  shard_route2     shard_kit2
+============================= ================ ============
+worst setup, SS               +27.5 ps (est.)  +9.9 ps
+hold, FF                      +6.0 ps          +4.6 ps
+drop, VDD and VSS (estimate)  0.20%, 0.30%     0.20%, 0.31%
+power (estimate)              57.5 mW          57.9 mW
+cells resized, added          n/a              4,537, 78
+cells moved, nets rerouted    n/a              2,452, 7,196
+banned cells left             n/a              0
+============================= ================ ============
+
+The setup path of run shard_route2 ends at an SRAM input, hence the estimate.
+The kit ECO on the frozen top has no run record yet.

@@ -187,6 +187,9 @@ top-kit-eco: kit-update
 	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP_KIT) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
+	{ echo "# Cells that the kit ECO replaced or resized and legalization then moved,"; \
+	  echo "# by rule and old cell, as kit_eco.tcl writes them (make top-kit-eco)"; \
+	  cat $(TOP_BUILD)/reports/asap7/mfib/kit/5_4_kit_eco_except.toml; } > $(TOP_FLOW_DIR)/../signoff/mfib_kit.except.toml
 
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)

@@ -1,19 +1,19 @@
 name,figure,value
 mfib,bench_hot_shard_lookups_per_cycle,1
 mfib,bench_uniform_lookups_per_cycle,3.9995
-mfib,cell_area_um2,8013.63
+mfib,cell_area_um2,8216.79
 mfib,core_area_um2,307441
 mfib,die_area_um2,307441
 mfib,excepted_endpoints,4
 mfib,exceptions,6
-mfib,hold_slack_ns,-0.041493
+mfib,hold_slack_ns,-0.001613
 mfib,max_delays_ns,0.9
 mfib,period_ns,0.9
-mfib,power_mw,503.646
-mfib,setup_slack_ns,-0.037366
+mfib,power_mw,504.678
+mfib,setup_slack_ns,-0.079715
 mfib,synth_cells,35033
 mfib,timed_endpoints,43044
-mfib,wire_length_um,1.00564e+06
+mfib,wire_length_um,1.02477e+06
 mfib_shard,bench_hot_shard_lookups_per_cycle,1
 mfib_shard,bench_uniform_lookups_per_cycle,3.9995
 mfib_shard,cell_area_um2,3027.87
