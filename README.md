@@ -10,8 +10,8 @@ over eight placements of the partition `mfib_shard`.
 
 ![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/top_eco2/routing.png)
 
-**Status.** Neither level's kit-update build is complete, and the top is
-not signed off. The shard partition gives SIGNOFF PASS as frozen (run
+**Status.** The top is not signed off, and its kit-update build has not
+been made. The shard partition gives SIGNOFF PASS as frozen (run
 shard_route2, repeated on the present RTL files) and after the kit update
 by ECO (run shard_kit2). The frozen top is two rounds of scripted timing ECO
 on the routed top of run top_route6 (runs top_eco1 and top_eco2). Its
@@ -22,13 +22,13 @@ spine), hold by 1.6 ps at FF on one lane into a shard, and the slew limit on
 9 pins at SS. drc leaves only the M4.W.3 'tool:' row inside the shards.
 The kit-update ECO of the top (`make top-kit-eco`) is scripted but has not
 run on the frozen top. Every open item stands in `signoff/pending` and in
-the release notes.
+the Release 1.0 notes.
 
 ## Targets and results
 
 Each figure names its run and the commit of the scripts that made it. The
-frozen build is the one signed off before the kit update; the kit build is
-its ECO under the update.
+frozen build is the layout before the kit update, and the kit build is its
+ECO under the update.
 
 | Target | Specification | Frozen build | Kit build |
 |---|---|---|---|
@@ -109,8 +109,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (12 min on
-12 cores at a7e6a79): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (13 min on
+10 cores at fd25fa3): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
