@@ -49,8 +49,10 @@ kit top      not run                      none
 ============ ============================ ========================================
 
 The README's table of targets gives each figure with its run and commit.
-No clean checkout has yet run ``make signoff`` through all four builds, and
-``signoff run --release`` has not run at either level.
+``signoff run --release`` gives SIGNOFF PASS for both shard builds (the
+frozen shard and its kit build, at commit 6515583). It has not run at the
+top, where the drc row of the sign-off command stays open. No clean checkout
+has yet run ``make signoff`` through all four builds.
 
 Open items
 ----------

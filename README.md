@@ -36,7 +36,7 @@ ECO under the update.
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38) | same RTL |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco2 sign-off, e514060) | same RTL |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0) | SIGNOFF PASS (shard_kit2, 3956fc9) |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583) | SIGNOFF PASS (shard_kit2, 3956fc9; with `--release` at 6515583) |
 | Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.30% (shard_route2) | 0.31% (shard_kit2) |
