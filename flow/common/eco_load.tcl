@@ -14,10 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extraction rewrites the wires that it reads and drops the router's patches,
 # so it runs in a session of its own on the source database. One set of
 # extraction rules serves both corners, and each corner reads it, since a
-# single read left the fast corner's hold slack 6 ps off. The repair times
-# every net that it makes without wire (EST-0027), which on the top's lanes
-# read 188 ps short (run top_eco1), and the flow refuses an estimate under
-# the extraction (EST-0104).
+# single read left the fast corner's hold slack 6 ps off. The flow refuses an
+# estimate under the extraction (EST-0104), so the nets that the repair makes
+# are timed as eco_parasitics.tcl describes.
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
 set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
