@@ -6,10 +6,10 @@ SIM_BUILD ?= $(SIM_ROOT)/build/own_sim
 SIM_JOBS ?= 4
 PYTHON ?= python3
 
-# Builds: the frozen shard is the variant base, the frozen top the variant eco2
+# Builds: the frozen shard is the variant base, the frozen top the variant eco4
 # (its timing ECO); the kit update's builds are the variant kit at both.
 CHECK_SHARD_VARIANT ?= base
-CHECK_TOP_VARIANT ?= eco2
+CHECK_TOP_VARIANT ?= eco4
 SHARD_NETLIST ?= $(SIM_ROOT)/build/flow/mfib_shard/results/asap7/mfib_shard/$(CHECK_SHARD_VARIANT)/6_final.v
 TOP_NETLIST ?= $(SIM_ROOT)/build/flow_top/results/asap7/mfib/$(CHECK_TOP_VARIANT)/6_final.v
 TOP_PLACE_ODB ?= $(SIM_ROOT)/build/flow_top/results/asap7/mfib/base/3_place.odb

@@ -8,11 +8,11 @@ HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff
 HANDOFF_THREADS ?= 1
 
 # Builds
-# The frozen shard is the variant base and the frozen top the variant eco2,
-# which the top's two rounds of timing ECO write from its routed base
+# The frozen shard is the variant base and the frozen top the variant eco4,
+# which the top's four rounds of timing ECO write from its routed base
 # variant. The kit update's ECO build is the variant kit at both levels.
 HANDOFF_SHARD_FROZEN ?= base
-HANDOFF_TOP_FROZEN ?= eco2
+HANDOFF_TOP_FROZEN ?= eco4
 HANDOFF_KIT_VARIANT ?= kit
 
 # One level and variant in a make of its own

@@ -129,15 +129,18 @@ top-routed: top-route
 
 # Timing and slew ECO on the routed top
 # eco.tcl repairs a variant's final database into the fill stage of the
-# next, from which the flow writes its 6_final.*. The first round (eco) reads
-# the routed base variant; it timed its new buffers' nets without wire and
-# left lanes 183 ps short (run top_eco1), so a second round (eco2) repairs on
-# the first round's extraction with setup moves that make no new net and a
-# wider slew margin. eco_clock_vt.tcl then gives the drivers of slow register
-# clock pins the SLVT flavour. eco2 is the frozen top. The flow copies
-# 6_final.sdc from the route stage, which an ECO variant lacks, so the
-# recipe copies the ECO's own.
-TOP_FROZEN = eco2
+# next, from which the flow writes its 6_final.*. Each round reads the one
+# before against its extraction. The first three timed the nets that they
+# made without wire, so each closed on its own figures and missed in
+# sign-off (runs top_eco1 to top_eco3, -183, -80 and -18 ps). Rounds after
+# the first only resize for setup, at a 5% slew margin, and the fourth times
+# its new nets on their estimate (ECO_ESTIMATE_NEW_NETS). eco_clock_vt.tcl
+# gives the drivers of slow register clock pins the SLVT flavour, and on the
+# last round eco_data_vt.tcl does the same for slow data pins and for the
+# slowest cells of paths within the setup margin, which keeps the routing
+# that sign-off reads. eco4 is the frozen top. The flow copies 6_final.sdc from the route stage, which an
+# ECO variant lacks, so the recipe copies the ECO's own.
+TOP_FROZEN = eco4
 top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
 top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) \
 	RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
@@ -151,15 +154,25 @@ top-eco: top-final
 	$(ORFS_TOP) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds
 	cp $(call top_variant_results,eco2)/6_1_fill.sdc $(call top_variant_results,eco2)/6_final.sdc
+	$(call top_eco_round,eco3,eco2)
+	$(ORFS_TOP) FLOW_VARIANT=eco3 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP) FLOW_VARIANT=eco3 do-6_report do-gds
+	cp $(call top_variant_results,eco3)/6_1_fill.sdc $(call top_variant_results,eco3)/6_final.sdc
+	$(call top_eco_round,eco4,eco3,ECO_ESTIMATE_NEW_NETS=1)
+	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP) FLOW_VARIANT=eco4 do-6_report do-gds
+	cp $(call top_variant_results,eco4)/6_1_fill.sdc $(call top_variant_results,eco4)/6_final.sdc
 
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco2,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco4,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder
 # of their own. As for the shard, the flow's load step reads
 # LAYER_PARASITICS_FILE, so both it and SET_RC_TCL name the raised layer RC,
-# and the banned list is read when the recipe runs, after kit-update.
+# and the banned list is read when the recipe runs, after kit-update. Its
+# repair times the nets that it makes on their estimate.
 TOP_KIT_SOURCE ?= $(TOP_FROZEN)
 TOP_KIT_VIEWS = $(TOP_BUILD)/shard_kit
 SHARD_KIT_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/kit)
@@ -171,7 +184,7 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 	SHARD_GDS=$(SHARD_KIT_RESULTS)/6_final.gds \
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE) $(TOP_KIT_BANNED)" \
-	FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) \
+	FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_ESTIMATE_NEW_NETS=1 ECO_GLOBAL_ROUTE_ALL=1 \
 	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
 	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
@@ -185,6 +198,7 @@ top-kit-eco: kit-update
 	$(MAKE) --no-print-directory top-kit-views
 	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
 	$(ORFS_TOP_KIT) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 	{ echo "# Cells that the kit ECO replaced or resized and legalization then moved,"; \

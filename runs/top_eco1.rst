@@ -1,5 +1,5 @@
-top_eco1 and top_eco2: the timing ECO on the routed top
-==========================================================
+top_eco1 to top_eco4: the timing ECO on the routed top
+========================================================
 
 top_eco1 is the scripted ECO (``make top-eco``, variant eco) on the final
 database of run top_route6, and gives the frozen top. It reads top_route6's
@@ -157,5 +157,89 @@ reads -1.6 ps).
 A third round on top_eco2's extraction (variant eco3) repaired to +5.2 ps
 and +5.0 ps on its own figures with 21 slew buffers, 48 resized cells and 17
 hold buffers, and was killed by the kernel's memory limit in the first pass
-of its route, while sign-off's drc of top_eco2 ran beside it. It has not
-run again.
+of its route, while sign-off's drc of top_eco2 ran beside it.
+
+top_eco3: the third round
+-------------------------
+
+The third round ran again alone, with the scripts of commit e846e03 on 12
+threads, and repeated the repair exactly (21 slew buffers in 20 nets, 48
+resized, 17 hold buffers; ``ECO: 38 cells added, 37 resized, 2 moved; 157
+nets to route again``). Its route from the guides reached no marker after
+pass 8 (22,742, 5,428, 4,357, 200, 11, 3, 3, 0) in 32 minutes, at a peak of
+34.4 GB. ``eco_clock_vt.tcl`` found no register clock pin over 80 ps at SS.
+
+Sign-off's timing, electrical and clocks checks (``signoff run
+signoff/mfib.toml -D top_variant=eco3 --only slack,electrical,clocks``)::
+
+    fail setup/func/SS: -0.017537 ns, u_port3/beat_valid$_SDFF_PN0_/QN to u_port3/req_ready$_SDFF_PN0_/D; 4 of 21394 endpoints miss
+    fail hold/func/FF: -0.002673 ns, u_request_xbar/lane3_data[73]$_DFF_P_/QN to u_shard7/lane3_data[73]; 1 of 21393 endpoints miss
+    fail slew/func/SS: 3 pins over; worst u_port0/_1948_/A 0.3538 ns (at most 0.32)
+    PASS  clocks       10 of 10 items passed
+
+Pipe 0's crossing now meets. The worst path is inside pipe 3's strip: the
+launching register sits on a clock leaf 180 ps later than the capturing
+one, and its data passes ``u_port3/wire30300``, a BUFx2 of the first round
+that drives 32 fF at 217 ps of slew. The round saw that net at its old
+length, since it had been resized around it, and the 21 new slew buffers'
+nets were again timed without wire.
+
+The fix is the one that the three rounds point to: the repair must time the
+nets that it makes. ``eco_parasitics.tcl`` writes the repaired database,
+estimates its parasitics from the placement in a session of its own, and
+replaces in the extracted SPEF only the nets that are new or reconnected
+(``scripts/spef_replace.py``), since OpenSTA drops all parasitics at each
+read. It runs after the slew, setup and hold repairs, and a last setup pass
+that only resizes follows (``ECO_ESTIMATE_NEW_NETS = 1``). On the shard's
+kit ECO it read 148 and then 154 changed nets from the estimate. The fourth
+round (variant eco4) repairs top_eco3 this way.
+
+top_eco4: the fourth round, with its new nets estimated
+-------------------------------------------------------
+
+The fourth round (variant eco4, the frozen top) read top_eco3's database
+against its extraction with ``ECO_ESTIMATE_NEW_NETS = 1``, on 12 threads.
+It started where top_eco3's sign-off had ended (-17.54 ps setup, -2.67 ps
+hold) and read the estimate of the changed nets after each step::
+
+    [INFO RSZ-0038] Inserted 10 buffers in 10 nets.
+    eco_parasitics: 20 changed nets timed on the placement estimate     (-17.54, -2.67)
+        final | ... |    5.223 | ... | u_port1/beat_shards\[44\]$_DFF_P_/D    (setup, 14 resized)
+    eco_parasitics: 22 changed nets timed on the placement estimate     (+3.31, -2.67)
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    eco_parasitics: 73 changed nets timed on the placement estimate     (+3.31, +5.10)
+    worst slack max 5.22      worst slack min 5.10                       (after the last sizing pass)
+    ECO: 36 cells added, 15 resized, 1 moved; 102 nets to route again
+
+The route from the guides reached no marker after pass 9 (22,888, 5,171,
+4,452, 304, 121, 33, 23, 23, 0) in 31 minutes, at a peak of 36.1 GB.
+Sign-off's timing checks then read::
+
+    fail setup/func/SS: -0.006883 ns, u_port3/beat_shards[4]$_DFF_P_/QN to u_hash3/g_entry[3].stored_seed_tag[1]$_DFF_P_/D; 3 of 21394 endpoints miss
+    fail slew/func/SS: 1 pins over; worst u_port0/_1881_/A 0.3373 ns (at most 0.32)
+    hold at FF +4.3 ps, clocks pass
+
+So the repair now agrees with the extraction of its own placement, and what
+remains, about 12 ps, is the new route: every round routes the whole top
+again from its guides, and each net's wire comes out a little different.
+A fifth round would meet the same noise. The slow pin had been driven by
+``u_port0/wire32737``, a BUFx2 of an earlier round, whose slew the repair
+at a 5% margin did not see as a miss.
+
+The last misses were therefore fixed on the routed database itself, where
+nothing is routed again. ``eco_data_vt.tcl`` (stage 5_6_data_vt) extracts
+the routed top, gives the SLVT flavour to the driver of every pin over
+305 ps at SS and, on the worst path to each endpoint within the 5 ps
+margin, to the longest stages until a fifth of their delay covers the
+shortfall. The flavour keeps the cell's footprint and pins, so the routing
+and its extraction stand. The resizer's own Vt move crashed in the global
+router's callback, and swapping a cell in the session broke the timing
+graph of the hierarchical top, so the stage reads the paths from
+report_checks and swaps the cells in the database after its last timing
+query. It swapped 11 cells (4 slow-pin drivers, 7 path cells), and a second
+run of the stage on its result read::
+
+    worst slack max 5.80
+    eco_data_vt.tcl: u_port0/_1881_/A 307.66 ps, driven by u_port0/wire32737/Y
+    eco_data_vt.tcl: 0 endpoints within 5 ps of setup
+

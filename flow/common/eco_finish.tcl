@@ -73,8 +73,16 @@ puts "ECO: [dict get $changes added] cells added, [dict get $changes resized] re
     [dict get $changes moved] moved; $rerouted nets to route again"
 
 # Routing of the changed nets
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental global route runs on one thread, and on the top's kit ECO
+# (23,889 changed nets) it had not ended after 15 minutes, where a global
+# route of every net takes about a minute. ECO_GLOBAL_ROUTE_ALL = 1 routes
+# every net again.
+if {$global_route_all} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 
 # Full route from the guides
 # On the top the router stopped with DRT-1231 on pins of unchanged flops

@@ -61,4 +61,7 @@ foreach net [$block getNets] {
 # open.
 set ::eco_round 1
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
+set global_route_all [expr {[info exists ::env(ECO_GLOBAL_ROUTE_ALL)] && $::env(ECO_GLOBAL_ROUTE_ALL)}]
+if {!$global_route_all} {
+    global_route -start_incremental
+}

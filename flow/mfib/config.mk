@@ -113,13 +113,16 @@ export ECO_CLOCK_LEAF_UM = 80
 # ECO's route (eco_clock_vt.tcl). 80 ps at SS read 56 ps at TT on top_eco1,
 # against the 60 ps limit there.
 export ECO_CLOCK_SLEW_PS = 80
+# Pins slower than this at SS get an SLVT driver after the route, against
+# the Liberty's 320 ps (eco_data_vt.tcl).
+export ECO_VT_SLEW_PS = 305
 # The ECO's detailed route starts from the guides, not from the routed
 # wires (eco_finish.tcl).
 export ECO_ROUTE_ALL = 1
-# The repair times new nets without wire, so its setup repair keeps to
-# moves that make no new net, and the slew repair, which must buffer, keeps
-# a small margin: at 30% it buffered 726 nets of the second round, against
-# 43 pins over the limit (eco_load.tcl, eco_repair.tcl).
+# Without ECO_ESTIMATE_NEW_NETS the repair times new nets without wire, so
+# its setup repair keeps to moves that make no new net, and the slew repair,
+# which must buffer, keeps a small margin: at 30% it buffered 726 nets of
+# the second round, against 43 pins over the limit (eco_repair.tcl).
 export ECO_SETUP_MOVES = size
 
 # Finishing

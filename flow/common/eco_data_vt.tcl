@@ -1,0 +1,125 @@
+# Last setup and slew misses by Vt swaps on the ECO's routed database
+#
+# Each ECO round routes the top again from its guides, which moved its worst
+# setup slack by about 12 ps against the repair's own figure (run top_eco4).
+# A Vt swap keeps the cell's footprint and pins, so the routing and its
+# extraction stand, and the timing here is what sign-off reads. The driver
+# of every pin whose slew at the slow corner exceeds ECO_VT_SLEW_PS, and the
+# slowest cells of each path within the setup margin, take the SLVT flavour
+# of their cell. Hold is judged by sign-off on the result.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_extract_routed.tcl] >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Drivers of slow pins
+# A tighter limit in this session lists the pins close to the Liberty's.
+set_max_transition $::env(ECO_VT_SLEW_PS) [current_design]
+set listing $::env(REPORTS_DIR)/5_6_data_vt_slew.rpt
+report_check_types -max_slew -violators > $listing
+set report [open $listing]
+set drivers [dict create]
+foreach line [split [read $report] \n] {
+    if {![string match "*(VIOLATED)" $line]} {
+        continue
+    }
+    set pin [get_pins [lindex $line 0]]
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    } else {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    }
+    puts [format "eco_data_vt.tcl: %s %s ps, driven by %s" [lindex $line 0] [lindex $line 2] [get_full_name $driver]]
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+}
+close $report
+
+# Setup paths within the margin
+# The resizer's Vt move crashed on this database in the global router's
+# callback, and reading pin properties along a path crashed the session, so
+# the paths are read from report_checks. On the worst path to each endpoint
+# within the margin, the data stages not yet SLVT are taken longest first
+# until a fifth of their delay, about what the SLVT flavour saves at SS,
+# covers the endpoint's shortfall.
+proc exact_cell {name} {
+    return [get_cells [string map {[ \\[ ] \\] * \\*} $name]]
+}
+
+set margin $::env(ECO_SETUP_MARGIN)
+set listing $::env(REPORTS_DIR)/5_6_data_vt_setup.rpt
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin > $listing
+set report [open $listing]
+set endpoints 0
+set stages {}
+set start ""
+set in_data 0
+foreach line [split [read $report] \n] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+        set stages {}
+        set in_data [string match "*(input port*" $line]
+    } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay cell pin master]} {
+        if {$cell eq $start} {
+            set in_data 1
+        } elseif {$in_data} {
+            lappend stages [list $delay $cell $master]
+        }
+    } elseif {[string match "*data arrival time*" $line] && $in_data} {
+        set stages [lrange $stages 0 end-1]
+        set in_data 0
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+        incr endpoints
+        set shortfall [expr {$margin - $slack}]
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay cell master
+            if {$shortfall <= 0} {
+                break
+            }
+            if {[string match *_SL $master] || [dict exists $drivers $cell]} {
+                continue
+            }
+            dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
+            set shortfall [expr {$shortfall - 0.2 * $delay}]
+        }
+        puts [format "eco_data_vt.tcl: path from %s, %.1f ps, %d data stages" $start $slack [llength $stages]]
+    }
+}
+close $report
+if {!$endpoints && [get_property [lindex [find_timing_paths -path_delay max] 0] slack] < $margin} {
+    error "eco_data_vt.tcl: no path read from $listing"
+}
+puts "eco_data_vt.tcl: $endpoints endpoints within $margin ps of setup"
+
+# SLVT flavours
+proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set swapped 0
+foreach inst [dict values $drivers] {
+    set old [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $old {_ASAP7_75t_SL} new
+    set master [[ord::get_db] findMaster $new]
+    if {$new eq $old || $master eq "NULL" || [dont_use $new]} {
+        continue
+    }
+    $inst swapMaster $master
+    puts "eco_data_vt.tcl: [$inst getName] $old -> $new"
+    incr swapped
+}
+puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
