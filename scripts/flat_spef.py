@@ -188,13 +188,7 @@ def stitch(top, block, instances, top_out, block_out):
     # Top with the block's part of each crossing net
     joined_ports = {}
     with open(top_out, "w") as out:
-        out.write("\n".join(top.header_lines) + "\n\n")
-        if top.names:
-            out.write("*NAME_MAP\n")
-            out.write("".join(f"{key} {value}\n" for key, value in top.names.items()))
-            out.write("\n")
-        if top.port_lines:
-            out.write("*PORTS\n" + "\n".join(top.port_lines) + "\n\n")
+        write_head(out, top)
         for net in top.nets:
             if net.name not in junctions:
                 write_net(out, net.name, net.total, net.connections, net.caps, net.resistors)
@@ -250,17 +244,21 @@ def stitch(top, block, instances, top_out, block_out):
     # Block without its port nets
     skipped = {id(net) for net in port_nets.values()}
     with open(block_out, "w") as out:
-        out.write("\n".join(block.header_lines) + "\n\n")
-        if block.names:
-            out.write("*NAME_MAP\n")
-            out.write("".join(f"{key} {value}\n" for key, value in block.names.items()))
-            out.write("\n")
-        if block.port_lines:
-            out.write("*PORTS\n" + "\n".join(block.port_lines) + "\n\n")
+        write_head(out, block)
         for net in block.nets:
             if id(net) not in skipped:
                 write_net(out, net.name, net.total, net.connections, net.caps, net.resistors)
     return len(junctions), len(joined_ports), len(port_nets)
+
+
+def write_head(out, spef):
+    out.write("\n".join(spef.header_lines) + "\n\n")
+    if spef.names:
+        out.write("*NAME_MAP\n")
+        out.write("".join(f"{key} {value}\n" for key, value in spef.names.items()))
+        out.write("\n")
+    if spef.port_lines:
+        out.write("*PORTS\n" + "\n".join(spef.port_lines) + "\n\n")
 
 
 def write_net(out, name, total, connections, caps, resistors):

@@ -10,7 +10,7 @@ extraction.
 import argparse
 import sys
 
-from flat_spef import Spef, SpefError, number, write_net
+from flat_spef import Spef, SpefError, number, write_head, write_net
 
 
 def plain(name):
@@ -32,13 +32,7 @@ def replace(extracted, estimate, names, out_path):
 
     kept = 0
     with open(out_path, "w") as out:
-        out.write("\n".join(extracted.header_lines) + "\n\n")
-        if extracted.names:
-            out.write("*NAME_MAP\n")
-            out.write("".join(f"{key} {value}\n" for key, value in extracted.names.items()))
-            out.write("\n")
-        if extracted.port_lines:
-            out.write("*PORTS\n" + "\n".join(extracted.port_lines) + "\n\n")
+        write_head(out, extracted)
         for net in extracted.nets:
             if plain(extracted.name(net.name)) not in wanted:
                 write_net(out, net.name, net.total, net.connections, net.caps, net.resistors)

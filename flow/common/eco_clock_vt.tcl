@@ -39,18 +39,11 @@ foreach inst [$block getInsts] {
 puts "eco_clock_vt.tcl: $checked register clock pins read"
 
 # SLVT drivers
+source [file join [file dirname [info script]] eco_slvt.tcl]
 set swapped 0
 foreach driver [dict values $drivers] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    set old [[$inst getMaster] getName]
-    regsub {_ASAP7_75t_[A-Z]+$} $old {_ASAP7_75t_SL} new
-    set master [[ord::get_db] findMaster $new]
-    if {$new eq $old || $master eq "NULL"} {
-        continue
-    }
-    $inst swapMaster $master
-    puts "eco_clock_vt.tcl: [$inst getName] $old -> $new"
-    incr swapped
+    incr swapped [swap_to_slvt $inst eco_clock_vt.tcl]
 }
 puts "eco_clock_vt.tcl: $swapped clock drivers swapped to SLVT"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -100,26 +100,10 @@ if {!$endpoints && [get_property [lindex [find_timing_paths -path_delay max] 0] 
 puts "eco_data_vt.tcl: $endpoints endpoints within $margin ps of setup"
 
 # SLVT flavours
-proc dont_use {name} {
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
+source [file join [file dirname [info script]] eco_slvt.tcl]
 set swapped 0
 foreach inst [dict values $drivers] {
-    set old [[$inst getMaster] getName]
-    regsub {_ASAP7_75t_[A-Z]+$} $old {_ASAP7_75t_SL} new
-    set master [[ord::get_db] findMaster $new]
-    if {$new eq $old || $master eq "NULL" || [dont_use $new]} {
-        continue
-    }
-    $inst swapMaster $master
-    puts "eco_data_vt.tcl: [$inst getName] $old -> $new"
-    incr swapped
+    incr swapped [swap_to_slvt $inst eco_data_vt.tcl]
 }
 puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
