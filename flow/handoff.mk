@@ -35,11 +35,15 @@ handoff-top-kit:
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level
 
 # Pin order tables
-# handoff-pins writes the tables of the frozen builds, which sign-off
-# compares with the committed ones, and doc-pins commits them.
+# handoff-pins writes the tables of the four builds, which sign-off compares
+# with the committed ones, and doc-pins commits those of the frozen builds.
+# The kit builds keep the frozen pins, so both builds of a level share one
+# committed table.
 handoff-pins:
 	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_FROZEN)) handoff-level-pins
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level-pins
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level-pins
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level-pins
 
 doc-pins: handoff-pins
 	mkdir -p $(HANDOFF_ROOT)/doc/pins

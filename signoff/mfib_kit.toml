@@ -20,6 +20,11 @@ lef = "$top_build/shard_kit/mfib_shard.lef"
 gds = "$shard_build/results/asap7/mfib_shard/kit/6_final.gds"
 lib = { slow = "$top_build/shard_kit/mfib_shard_slow.lib", typical = "$top_build/shard_kit/mfib_shard_typical.lib", fast = "$top_build/shard_kit/mfib_shard_fast.lib" }
 
+# Pin order table: the kit build keeps the frozen top's pins
+[[rebuilt]]
+committed = "doc/pins/mfib.csv"
+built = "build/handoff/kit/mfib/mfib_pins.csv"
+
 # Extraction rules of the kit update, with wire capacitance raised by 10% on
 # M1 to M3 and by 6% on M4 to M7, written by make kit-update
 [[corner]]

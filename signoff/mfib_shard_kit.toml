@@ -9,6 +9,11 @@ synth = "build/flow/mfib_shard/results/asap7/mfib_shard/base/1_2_yosys.v"
 odb = "build/flow/mfib_shard/results/asap7/mfib_shard/kit/6_final.odb"
 gds = "build/flow/mfib_shard/results/asap7/mfib_shard/kit/6_final.gds"
 
+# Pin order table: the kit build keeps the frozen shard's pins
+[[rebuilt]]
+committed = "doc/pins/mfib_shard.csv"
+built = "build/handoff/kit/mfib_shard/mfib_shard_pins.csv"
+
 # Extraction rules of the kit update, with wire capacitance raised by 10% on
 # M1 to M3 and by 6% on M4 to M7, written by make kit-update
 [[corner]]
