@@ -190,7 +190,7 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	RCX_RULES=$(KIT_UPDATE_OUT)/asap7/rcx_patterns.rules
 
-.PHONY: top-kit-views top-kit-eco
+.PHONY: top-kit-views top-kit-eco top-kit-reroute
 top-kit-views:
 	$(MAKE) --no-print-directory TOP_VIEWS=$(TOP_KIT_VIEWS) SHARD_RESULTS=$(SHARD_KIT_RESULTS) top-views
 
@@ -204,6 +204,15 @@ top-kit-eco: kit-update
 	{ echo "# Cells that the kit ECO replaced or resized and legalization then moved,"; \
 	  echo "# by rule and old cell, as kit_eco.tcl writes them (make top-kit-eco)"; \
 	  cat $(TOP_BUILD)/reports/asap7/mfib/kit/5_4_kit_eco_except.toml; } > $(TOP_FLOW_DIR)/../signoff/mfib_kit.except.toml
+
+# The kit ECO's route again, from its database saved before the route, and
+# the stages after it (run top_kit1)
+top-kit-reroute:
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_kit_reroute run
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP_KIT) do-6_report do-gds
+	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 
 # A single stage from its saved input, for example make top-do-3_3_place_gp
 top-do-%: $(TOP_SHARD_VIEWS)

@@ -72,44 +72,4 @@ foreach net [$block getNets] {
 puts "ECO: [dict get $changes added] cells added, [dict get $changes resized] resized,\
     [dict get $changes moved] moved; $rerouted nets to route again"
 
-# Routing of the changed nets
-# The incremental global route runs on one thread, and on the top's kit ECO
-# (23,889 changed nets) it had not ended after 15 minutes, where a global
-# route of every net takes about a minute. ECO_GLOBAL_ROUTE_ALL = 1 routes
-# every net again.
-if {$global_route_all} {
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-} else {
-    global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-}
-
-# Full route from the guides
-# On the top the router stopped with DRT-1231 on pins of unchanged flops
-# beside changed cells, five times in two attempts, and each stop threw away
-# the passes before it. With ECO_ROUTE_ALL = 1 every wire goes, and the
-# router routes the whole block from the guides, which gives every pin new
-# access; only the changed nets have new guides.
-if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-    set cleared 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    puts "ECO: wires of all $cleared routed nets removed, the block is routed from its guides"
-}
-write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-
-source [file join [file dirname [info script]] route_part.tcl]
-route_part eco_finish.tcl -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+source [file join [file dirname [info script]] eco_route.tcl]

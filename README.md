@@ -8,21 +8,19 @@ returns one 28-bit result per lookup exactly 20 cycles after issue. It is
 hardened on ASAP7 at 1.11 GHz (900 ps at SS, 0.63 V, 100 C) as the top `mfib`
 over eight placements of the partition `mfib_shard`.
 
-![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/top_eco2/routing.png)
+![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/top_eco4/routing.png)
 
-**Status.** The top is not signed off, and its kit-update build has not
-been made. The shard partition gives SIGNOFF PASS as frozen (run
-shard_route2, repeated on the present RTL files) and after the kit update
-by ECO (run shard_kit2). The frozen top is two rounds of scripted timing ECO
-on the routed top of run top_route6 (runs top_eco1 and top_eco2). Its
-`signoff` run passes routing, LVS, IR drop, grid, clocks, equivalence, the
-bench on the final netlist, mutants, goals and levels. It misses setup by
-79.7 ps at SS on 176 endpoints (pipe 0's crossing from the strip into the
-spine), hold by 1.6 ps at FF on one lane into a shard, and the slew limit on
-9 pins at SS. drc leaves only the M4.W.3 'tool:' row inside the shards.
-The kit-update ECO of the top (`make top-kit-eco`) is scripted but has not
-run on the frozen top. Every open item stands in `signoff/pending` and in
-the Release 1.0 notes.
+**Status.** The shard partition gives SIGNOFF PASS as frozen (run
+shard_route2) and after the kit update by ECO (run shard_kit2). The frozen
+top is four rounds of scripted timing ECO on the routed top of run
+top_route6 and a last stage of Vt swaps on its routed database (runs
+top_eco1 to top_eco4). Its timing now meets at every corner (+0.06 ps setup
+at SS, +4.3 ps hold at FF) and its own checks pass, flat timing included.
+Its `signoff` run stays open on one row only, the M4.W.3 markers that the
+command reports inside the shards because it reads the SRAMs there as empty
+cells (a fault of the command, listed in `signoff/pending`). The kit-update
+ECO of the top (run top_kit1) is described with its figures below. Every
+open item stands in `signoff/pending` and in the Release 1.0 notes.
 
 ## Targets and results
 
@@ -67,17 +65,16 @@ view and are estimates.
 
 ## Known weaknesses
 
-- The frozen top misses setup by 79.7 ps at SS on pipe 0's beat from its
-  strip into the spine, a 210 um crossing on which the ECO's slew repair
-  placed BUFx2 repeaters. The ECO's repair times each net that it creates
-  without wire (EST-0027), so a round closes on its own figures and misses
-  in sign-off: top_eco1 closed at +5.3 ps and read -183.1 ps, top_eco2,
-  which only resizes for setup, closed at +5.1 ps and read -79.7 ps. A third
-  round on top_eco2's extraction (21 slew buffers, 48 resized cells, 17 hold
-  buffers on its own figures) was killed in its route by the memory limit
-  and has not run again.
-- The kit-update ECO of the top has not run on the frozen top, so the kit
-  build of the top, its sign-off and its hand-off views do not exist.
+- The frozen top meets setup at SS by only +0.06 ps, on input paths from
+  `req0_data` and `req1_data` to the port's shard select. The ECO's own
+  timing reads these paths about 6 ps better than sign-off (+6.1 ps against
+  +0.1 ps from `req0_data[54]`), so its 5 ps margin did not cover them. The
+  difference has not been traced.
+- Each ECO round routes the whole top again from its guides (33 to 39
+  minutes on 12 threads), because routing only the changed nets stopped with
+  DRT-1231 on pins of unchanged flops beside changed cells. The new route
+  moved the worst slack by about 12 ps against the repair's own figure
+  (run top_eco4), which the Vt stage on the routed database then repaired.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
@@ -85,9 +82,6 @@ view and are estimates.
   is a fault of the sign-off command at this level (a 'tool:' row in
   `signoff/pending`); the shard's own clean drc run stands in for the
   inside of the shards.
-- The ECO's detailed route stopped with DRT-1231 on pins of unchanged flops
-  beside changed cells whenever it kept the routed wires, so each round now
-  routes the whole top from its guides (33 to 39 minutes on 12 threads).
 - The lane broadcast across the shard boundary has little margin: with the
   placed shard's views the top missed by 80 ps (run top_place1), and with the
   routed shard's views it meets by 10 ps (run top_place2).
