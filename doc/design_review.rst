@@ -243,8 +243,8 @@ to D8 come from a review of the design after its first routed top.
        shard at SS and FF (it was up to 111 ps apart), and reads -86.5 ps
        where flat reads -94.4 ps. The rest is the 91 um wire from the
        shard's clock pin to its root buffer.
-     - ``make check-flat-timing``; the next routed top, built with these
-       views
+     - ``make check-flat-timing``; on run top_eco4 flat timing and sign-off
+       both read +0.06 ps setup at SS, and hold +4.3 ps at FF
    * - D5
      - Run top_route3 had 1,401 pins over the slew limit at SS, and in run
        top_route5 one 170 um net read 266 ps of wire delay after the global
@@ -259,7 +259,8 @@ to D8 come from a review of the design after its first routed top.
        only cross the shard between them, get their far load moved to the
        spine's edge before the route.
      - runs top_route5 and top_route6; the slew of the routed top in
-       sign-off
+       sign-off, which run top_eco4 passes at SS with no pin over the limit
+       after its ECO rounds and Vt stage
    * - D6
      - The bottom and top rows' rails got their vias after routing, unseen by
        the router, and LVS found one short there (run top_route3).
@@ -276,7 +277,7 @@ to D8 come from a review of the design after its first routed top.
        live in the request crossbar (``mfib_request_xbar``) of the top, so
        using the eighth entry changes the top's RTL and needs a new top from
        synthesis, with its place, tree, route and ECO rounds. The frozen top
-       of this release (run top_eco2) keeps the seven-entry rule.
+       of this release (run top_eco4) keeps the seven-entry rule.
      - ``hot_shard``
    * - D8
      - The scan chains ending on ungated flops (for the scan inputs' hold and

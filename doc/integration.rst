@@ -7,9 +7,11 @@ each with eight ``fakeram_256x128`` macros, and runs on one clock, ``clk``, at
 900 ps at SS. Behaviour at the ports is specified in the Interface document,
 and the floorplan, clocking and power grid in the plan.
 
-The top is not yet signed off. The frozen top is the second round of timing
-ECO on the routed database of run top_route6 (run top_eco2), and the
-top-level figures below are its sign-off's unless another run is named.
+The frozen top is the fourth round of timing ECO on the routed database of
+run top_route6, with a last stage of Vt swaps (run top_eco4). Its timing,
+clocks, IR drop, LVS and own checks pass, and its sign-off stays open only
+on the drc markers that the command reports inside the shards (see Release
+1.0). The top-level figures below are that run's unless another is named.
 
 Pins
 ----
@@ -42,8 +44,8 @@ The full tables are committed as ``doc/pins/mfib.csv`` and, for the
 partition, ``doc/pins/mfib_shard.csv``, whose signal pins are all on the east
 edge on M4. ``make doc-pins`` writes both from the final databases of the
 frozen builds, and sign-off compares each committed table with the one
-written from the layout it reads. They were equal in the sign-off of run
-top_eco2 and in that of run shard_route2.
+written from the layout it reads. They were equal in the sign-off of runs
+top_eco4, shard_route2 and shard_kit2.
 
 Signals route on M1 to M7 in the top and on M1 to M6 in the shards, and M8
 and M9 carry only the power mesh. The routing check of run top_eco2 found
@@ -82,18 +84,17 @@ on these paths must be clocked at about the same time as the port registers,
 so the chip's tree must reach ``clk`` ahead of them by this insertion delay.
 
 ========================================== ========= ========= =========
-Figure (run top_eco2)                      SS        TT        FF
+Figure (run top_eco4)                      SS        TT        FF
 ========================================== ========= ========= =========
-mean clock arrival at the top's registers  542.6 ps  422.6 ps  355.6 ps
-worst port register off the mean           38.7 ps   34.3 ps   31.1 ps
+mean clock arrival at the top's registers  541.8 ps  421.8 ps  354.9 ps
+worst port register off the mean           38.5 ps   34.2 ps   30.8 ps
 ========================================== ========= ========= =========
 
-Run top_eco2 meets the output budgets with +250.5 ps of setup at SS
-(``res1_data[4]``) and +36.0 ps of hold at FF (``res3_data[20]``). Inside
-the block it misses setup by 79.7 ps
-at SS on pipe 0's crossing from the strip into the spine, and hold by 1.6 ps
-at FF on one lane into ``u_shard1``. Both stand open for the next ECO
-round.
+Run top_eco4 meets the output budgets with +252.9 ps of setup at SS
+(``res1_data[4]``) and +33.3 ps of hold at FF (``res3_data[10]``). The input
+budgets are met by only +0.06 ps of setup at SS, from ``req0_data[54]``
+into pipe 0's shard select, so a pipeline block that delivers its request
+buses later than the 360 ps budget will miss there.
 
 The Liberty abstract is written from the routed database with the clock
 propagated, so its arcs include the top's insertion delay and count from the
@@ -123,7 +124,7 @@ high, so ``req<p>_ready`` rises on all four pipes at edge ``R1 + 263``, where
 ``R1`` is the first edge that samples ``rst_n`` high. A beat can be accepted
 in the cycle after that edge, and this rise of ``ready`` is the pipeline
 block's only sign that initialisation has ended. The four-state simulation of
-run top_eco2's gate netlists passed with this timeline (the Interface
+run top_eco4's gate netlists passed with this timeline (the Interface
 document, section Reset, has the full rules).
 
 Configuration beats
@@ -170,11 +171,11 @@ cell delays, which leaves glitch power out.
 ================================================ ============= ============
 Figure (estimates, workload, TT)                 Value         Run
 ================================================ ============= ============
-power of the block, with 460.1 mW in the shards  504.7 mW      top_eco2  
+power of the block, with 460.1 mW in the shards  504.7 mW      top_eco4
 power of one shard (49.0 mW of it in the SRAMs)  57.5 mW       shard_route2
 static drop in the shard, VDD and VSS            0.20%, 0.30%  shard_route2
-static drop in the top's grid, VDD and VSS       1.39%, 1.45%  top_eco2  
-sum of both levels (``make check-ir-sum``)       1.76%         top_eco2  
+static drop in the top's grid, VDD and VSS       1.36%, 1.45%  top_eco4
+sum of both levels (``make check-ir-sum``)       1.75%         top_eco4
 ================================================ ============= ============
 
 Scan
@@ -183,7 +184,7 @@ Scan
 Every flip-flop is a scan flop. The top has eight chains from ``scan_in[s]``
 to ``scan_out[s]``, and chain ``s`` threads shard ``s``. The chains are
 stitched by location in the layout, so the RTL ties ``scan_out`` low and the
-chains exist only in the netlist. In run top_eco2 chains 0 to 6 hold 3,660
+chains exist only in the netlist. In run top_eco4 chains 0 to 6 hold 3,660
 flops each and chain 7 holds 3,655. Chain 7 inverts, so its ``scan_out``
 gives the complement of what was shifted in. The scan flush of the run's
 netlists passed on all eight chains.
@@ -208,9 +209,9 @@ and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
 Target                Level        Variant Build
 ===================== ============ ======= ================================
 ``handoff-shard``     mfib_shard   base    frozen shard, run shard_route2
-``handoff-top``       mfib         eco2    frozen top, run top_eco2
+``handoff-top``       mfib         eco4    frozen top, run top_eco4
 ``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, shard_kit2
-``handoff-top-kit``   mfib         kit     kit ECO on the frozen top
+``handoff-top-kit``   mfib         kit     kit ECO on the top, top_kit1
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the
@@ -227,7 +228,7 @@ first line gives the commit and the number of files changed in the work tree
 (0 for a build from a clean checkout), and its second line the source of the
 SPEF. The checksums below them are checked in the folder with::
 
-    cd build/handoff/eco/mfib
+    cd build/handoff/eco4/mfib
     head -2 manifest.sha256
     sha256sum -c manifest.sha256
 
@@ -240,8 +241,9 @@ capacitance by 10% on M1 to M3 and by 6% on M4 to M7. ``make kit-update``
 builds the updated platform from the installed one. The kit ECO replaces each
 banned cell of the frozen database in place, by the next allowed drive or by
 the AO or OA gate of the same inputs with an inverter behind it. It then
-repairs timing under the raised capacitance, legalizes only the changed cells
-and routes the changed nets incrementally. The RTL, pins, pin order, outline
+repairs timing under the raised capacitance and legalizes only the changed
+cells. The shard's ECO routes the changed nets incrementally, and the top's
+routes every net again from a new global route. The RTL, pins, pin order, outline
 and macro placement are kept, and the sign-off of run shard_kit2 found no
 change to the shard's pins, pin order or outline.
 
@@ -258,4 +260,27 @@ banned cells left             n/a              0
 ============================= ================ ============
 
 The setup path of run shard_route2 ends at an SRAM input, hence the estimate.
-The kit ECO on the frozen top has no run record yet.
+
+At the top the ECO (run top_kit1) replaced 5,278 BUFx2 cells by BUFx3 and
+5,056 four-input gates, nearly all OAI22x1, by an OA gate and an inverter. It
+routes every net again, and the kit top is not yet closed. Its views are
+written for integration trials only.
+
+============================= ================ ============
+Top figure                    top_eco4         top_kit1
+============================= ================ ============
+worst setup, SS               +0.06 ps         -14.9 ps
+hold, FF                      +4.3 ps          -40.9 ps
+pins over the slew limit, SS  0                55
+clock-pin slew, TT            59.2 ps          62.8 ps
+drop, VDD and VSS (estimate)  1.36%, 1.45%     1.40%, 1.37%
+power (estimate)              504.7 mW         509.8 mW
+cells added, resized, moved   n/a              5,302, 10,388, 2,878
+nets routed again             n/a              all 57,141
+banned cells left             n/a              0
+============================= ================ ============
+
+The kit top's misses come from its route: the lanes into the shards took
+other routes than in the frozen top, and the worst reaches 642 ps of slew
+from the same BUFx3 driver that met the limit there. The kit build needs a
+timing round on its own extraction, as the frozen top had.

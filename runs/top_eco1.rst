@@ -243,3 +243,38 @@ run of the stage on its result read::
     eco_data_vt.tcl: u_port0/_1881_/A 307.66 ps, driven by u_port0/wire32737/Y
     eco_data_vt.tcl: 0 endpoints within 5 ps of setup
 
+
+Sign-off of top_eco4 (``signoff run signoff/mfib.toml``, commit 13442f7, 10
+threads) passed lock, size, structure, design, placement, crossings, equiv,
+grid, macros, parasitics, electrical, slack, corners, power, rtl, mutants,
+exceptions, constrained, clocks, sdc, lvs, ir, bench, coverage and gatesim::
+
+    figures: setup_slack_ns=6.4e-05 hold_slack_ns=0.004332 port_skew_ns=0.0385 clock_slew_ps=59.229
+
+Its routing check was killed by the memory limit (``openroad exited with
+-9``) while the kit ECO routed beside it, and that run was stopped before
+its drc; ``rebuilt`` had no pin table yet (``make handoff-pins`` then wrote
+one equal to the committed table). Routing, drc and power ran again alone
+(``--only routing,drc,power``, run top_eco4 part 2) and IR once more for the
+IR sum: routing passed, DRC open only on the M4.W.3 'tool:' row (11,968 markers, all inside the shards). The worst setup paths are now the
+input budgets from ``req0_data`` and ``req1_data`` into the ports' shard
+select (+0.06 ps); the ECO's own timing read them about 6 ps better.
+
+=============================== =============== =============== ===============
+Figure                          top_eco2        top_eco3        top_eco4
+=============================== =============== =============== ===============
+Setup at SS                     -79.7 ps, 176   -17.5 ps, 4     +0.06 ps
+Hold at FF                      -1.6 ps, 1      -2.7 ps, 1      +4.3 ps
+Slew over 320 ps at SS          9 pins          3 pins          0
+Clock-pin slew at TT            59.0 ps         59.5 ps         59.2 ps
+Port-register skew at SS        38.7 ps         39.6 ps         38.5 ps
+IR drop VDD, VSS (estimate)     1.39%, 1.45%    n/a             1.36%, 1.45%
+=============================== =============== =============== ===============
+
+Own checks on top_eco4 (with sign-off's extraction): scan flush of the
+eight chains, four-state runs, flat timing (+0.06 ps setup at SS, +4.3 ps
+hold at FF, equal to sign-off's), clocks (59.2 ps at TT), SLVT share (4.57%
+of 217,296 cells) and the IR sum (1.75%) pass.
+
+.. image:: top_eco4/routing.png
+   :alt: The frozen top after the fourth ECO round

@@ -18,9 +18,12 @@ top_eco1 to top_eco4). Its timing now meets at every corner (+0.06 ps setup
 at SS, +4.3 ps hold at FF) and its own checks pass, flat timing included.
 Its `signoff` run stays open on one row only, the M4.W.3 markers that the
 command reports inside the shards because it reads the SRAMs there as empty
-cells (a fault of the command, listed in `signoff/pending`). The kit-update
-ECO of the top (run top_kit1) is described with its figures below. Every
-open item stands in `signoff/pending` and in the Release 1.0 notes.
+cells (a fault of the command, listed in `signoff/pending`), so the design
+is not signed off. The kit-update ECO of the top (run top_kit1) replaced
+every banned cell and is routed with no marker, but misses setup by
+14.9 ps, hold by 40.9 ps and the slew limit on 55 pins, and has not yet had
+a timing round of its own. Every open item stands in `signoff/pending` and
+in the Release 1.0 notes.
 
 ## Targets and results
 
@@ -33,32 +36,32 @@ ECO under the update.
 | Uniform lookups per cycle | at least 3.99 | 3.9995 (bench `workload`, 7784f38) | same RTL |
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38) | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco2 sign-off, e514060) | same RTL |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583) | SIGNOFF PASS (shard_kit2, 3956fc9; with `--release` at 6515583) |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583) | SIGNOFF PASS (shard_kit2, 3956fc9; with `--release` at 6515583; again with its pin table at 0c3196f) |
 | Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.30% (shard_route2) | 0.31% (shard_kit2) |
 | Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps (shard_route2) | in sign-off, passed (shard_kit2) |
-| Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); top not built |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN (top_eco2, e514060) | not built |
-| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | |
-| Top detailed route | no marker | 0 after pass 4 (top_route6); ECO rounds from the guides, 0 after pass 8 and 7 (top_eco1, top_eco2) | |
-| Top setup at SS | at least 0 | -79.7 ps, 176 endpoints (top_eco2, e514060) | |
-| Top hold at SS, FF | at least 0 | met at SS, -1.6 ps at FF on 1 endpoint (top_eco2) | |
-| Top slew | at most 320 ps | 9 pins over at SS, worst 375.5 ps (top_eco2) | |
-| Top clock-pin slew at TT | at most 60 ps | 59.0 ps (top_eco2); own clock report passes | |
-| Top port-register skew at SS | within 45 ps of the mean | 38.7 ps (top_eco2) | |
-| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.39% VDD, 1.45% VSS, an estimate (top_eco2) | |
-| Top DRC, LVS | clean | no marker but 11,860 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault); LVS clean (top_eco2) | |
-| Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco2) | |
-| Static IR sum of both levels (own check) | at most 2.5% | 1.76% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco2) | |
-| Flat timing across both levels (own check) | at least 0 | -79.7 ps setup at SS, equal to sign-off's; hold met (+2.7 ps at FF) (`make check-flat-timing`, top_eco2) | |
-| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (top_eco2) | |
+| Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); 0 at the top (`make check-banned`, top_kit1) |
+| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row (top_eco4, 13442f7, routing and drc again at 0c3196f) | SIGNOFF FAIL on slack, electrical and clocks; drc open only on the M4.W.3 'tool:' row (top_kit1, 0c3196f) |
+| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0, every net routed again (top_kit1) |
+| Top detailed route | no marker | 0 after pass 4 (top_route6); each ECO round routed from the guides, 0 after pass 9 (top_eco4) | 0 after pass 6 (top_kit1) |
+| Top setup at SS | at least 0 | +0.06 ps (top_eco4, cf15729) | -14.9 ps, 13 endpoints (top_kit1, 0c3196f) |
+| Top hold at SS, FF | at least 0 | +5.4 ps, +4.3 ps (top_eco4) | -7.2 ps at SS, -40.9 ps at FF on 214 endpoints (top_kit1) |
+| Top slew | at most 320 ps | no pin over at SS (top_eco4) | 55 pins over at SS, worst 642 ps (top_kit1) |
+| Top clock-pin slew at TT | at most 60 ps | 59.2 ps (top_eco4); own clock report passes | 62.8 ps on 1 pin (top_kit1) |
+| Top port-register skew at SS | within 45 ps of the mean | 38.5 ps (top_eco4) | 34.3 ps (top_kit1) |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.37% VSS, an estimate (top_kit1) |
+| Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault); LVS clean (top_kit1) |
+| Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco4) | pass (top_kit1) |
+| Static IR sum of both levels (own check) | at most 2.5% | 1.75% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit1) |
+| Flat timing across both levels (own check) | at least 0 | +0.06 ps setup at SS, +4.3 ps hold at FF (`make check-flat-timing`, top_eco4) | -17.9 ps setup at SS, -40.9 ps hold at FF (`make own-checks-kit` steps, top_kit1) |
+| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (top_eco4) | pass on 8 chains (top_kit1) |
 | Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) (top_place4, 047d3ea) | kept |
 | Channels between partitions | at most 12 um | 10.8 um between the shard rows; the 57.2 um spine between the columns is the top's logic region, 19.9% utilized (7,078 um2 of cells in 35,484 um2; its fences are sized for 35 to 45%) (top_route6, 8763ab4) | kept |
 | Routing layers | shard M1-M6, top M1-M7 | as set (top_place1, shard_place2) | kept |
-| SLVT share | at most 28% of cells | 5.57% shard, 4.55% block (`make check-slvt`, top_eco2) | |
-| Cells | about 200,000 | 217,222 routed (8 x 20,687 + 51,726) (`make check-slvt`, top_eco2) | |
+| SLVT share | at most 28% of cells | 5.57% shard, 4.57% block (`make check-slvt`, top_eco4) | 5.55% shard, 4.58% block (top_kit1) |
+| Cells | about 200,000 | 217,296 routed (8 x 20,687 + 51,800) (`make check-slvt`, top_eco4) | 223,222 routed (8 x 20,765 + 57,102) (top_kit1) |
 
 Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates.
@@ -103,8 +106,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (13 min on
-10 cores at fd25fa3): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (17 min on
+4 cores at 0c3196f, beside a route of the top): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
@@ -117,9 +120,9 @@ check of the placed shard. Other targets:
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
 | `make shard-place`, `make shard-final` | the shard through placement, or to GDS |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
-| `make top-eco` | two rounds of timing ECO on the routed top (variants eco and eco2, the frozen top), each routed from its guides, then SLVT drivers for slow register clock pins |
+| `make top-eco` | four rounds of timing ECO on the routed top (variants eco to eco4, the last the frozen top), each routed from its guides, with SLVT drivers for slow register clock pins and, on the last, Vt swaps for the last setup and slew misses on the routed database |
 | `make signoff` | both levels to GDS, the top's ECO, the kit-update ECO at both levels, `signoff run` on all four builds, then the project's own checks on the frozen and the kit builds |
-| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard or top, into the variant `kit`; `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them |
+| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard or top, into the variant `kit`; `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the top's from its database saved before the route |
 | `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
 | `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit` for the ECO) |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
