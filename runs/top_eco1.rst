@@ -243,20 +243,23 @@ run of the stage on its result read::
     eco_data_vt.tcl: u_port0/_1881_/A 307.66 ps, driven by u_port0/wire32737/Y
     eco_data_vt.tcl: 0 endpoints within 5 ps of setup
 
-
 Sign-off of top_eco4 (``signoff run signoff/mfib.toml``, commit 13442f7, 10
-threads) passed lock, size, structure, design, placement, crossings, equiv,
+threads) passed lock, rebuilt, size, structure, design, placement, crossings, equiv,
 grid, macros, parasitics, electrical, slack, corners, power, rtl, mutants,
-exceptions, constrained, clocks, sdc, lvs, ir, bench, coverage and gatesim::
+exceptions, constrained, clocks, sdc, lvs, ir, bench, coverage and gatesim.
+An earlier run of its timing checks alone (``--only slack,electrical,clocks``)
+on the same database printed::
 
-    figures: setup_slack_ns=6.4e-05 hold_slack_ns=0.004332 port_skew_ns=0.0385 clock_slew_ps=59.229
+    figures: period_ns=0.9 setup_slack_ns=6.4e-05 hold_slack_ns=0.004332
 
 Its routing check was killed by the memory limit (``openroad exited with
--9``) while the kit ECO routed beside it, and that run was stopped before
-its drc; ``rebuilt`` had no pin table yet (``make handoff-pins`` then wrote
-one equal to the committed table). Routing, drc and power ran again alone
+-9``) while the kit ECO routed beside it, and that run was stopped in its
+drc to give the route the memory. Routing, drc and power ran again alone
 (``--only routing,drc,power``, run top_eco4 part 2) and IR once more for the
-IR sum: routing passed, DRC open only on the M4.W.3 'tool:' row (11,968 markers, all inside the shards). The worst setup paths are now the
+IR sum. Neither part ran the record step, so the top's rows of
+``runs/signoff.csv`` are still those of run top_eco2. Routing passed, and
+drc was open only on the M4.W.3 'tool:' row (11,968 markers, all inside the
+shards). The worst setup paths are now the
 input budgets from ``req0_data`` and ``req1_data`` into the ports' shard
 select (+0.06 ps); the ECO's own timing read them about 6 ps better.
 
