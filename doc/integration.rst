@@ -48,8 +48,8 @@ written from the layout it reads. They were equal in the sign-off of runs
 top_eco4, shard_route2 and shard_kit2.
 
 Signals route on M1 to M7 in the top and on M1 to M6 in the shards, and M8
-and M9 carry only the power mesh. The routing check of run top_eco2 found
-no signal net above M7. The LEF abstract blocks each layer that the block
+and M9 carry only the power mesh. The routing checks of runs top_eco4 and
+top_kit1 found no signal net above M7. The LEF abstract blocks each layer that the block
 occupies over its whole area, so chip signals must route around ``mfib``.
 
 Timing at the ports
