@@ -106,8 +106,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (17 min on
-4 cores at 0c3196f, beside a route of the top): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (13 min on
+12 cores at 404ea71): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
