@@ -34,7 +34,7 @@ bench:
 SIGNOFF_OUT = build/signoff
 OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing check-clocks check-slvt check-ir-sum
 KIT_CHECKS = CHECK_BUILD=$(abspath build/own_sta_kit) SIM_BUILD=$(abspath build/own_sim_kit) \
-	CHECK_SHARD_VARIANT=kit CHECK_TOP_VARIANT=kit CHECK_TOP_VIEWS=$(abspath build/flow_top/shard_kit) \
+	CHECK_SHARD_VARIANT=kit CHECK_TOP_VARIANT=$(TOP_KIT) CHECK_TOP_VIEWS=$(abspath build/flow_top/shard_kit) \
 	CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard_kit) CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_kit)
 
 .PHONY: own-checks own-checks-kit

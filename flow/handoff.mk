@@ -10,10 +10,12 @@ HANDOFF_THREADS ?= 1
 # Builds
 # The frozen shard is the variant base and the frozen top the variant eco4,
 # which the top's four rounds of timing ECO write from its routed base
-# variant. The kit update's ECO build is the variant kit at both levels.
+# variant. The kit update's ECO build is the variant kit of the shard and
+# the variant kit2 of the top, whose second round repairs the first.
 HANDOFF_SHARD_FROZEN ?= base
 HANDOFF_TOP_FROZEN ?= eco4
-HANDOFF_KIT_VARIANT ?= kit
+HANDOFF_SHARD_KIT ?= kit
+HANDOFF_TOP_KIT ?= kit2
 
 # One level and variant in a make of its own
 handoff_make = $(MAKE) --no-print-directory HANDOFF_LEVEL=$(1) HANDOFF_BUILD=$(2) HANDOFF_VARIANT=$(3)
@@ -29,10 +31,10 @@ handoff-top:
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level
 
 handoff-shard-kit:
-	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_KIT)) handoff-level
 
 handoff-top-kit:
-	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_KIT)) handoff-level
 
 # Pin order tables
 # handoff-pins writes the tables of the four builds, which sign-off compares
@@ -42,8 +44,8 @@ handoff-top-kit:
 handoff-pins:
 	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_FROZEN)) handoff-level-pins
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level-pins
-	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level-pins
-	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_KIT_VARIANT)) handoff-level-pins
+	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_KIT)) handoff-level-pins
+	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_KIT)) handoff-level-pins
 
 doc-pins: handoff-pins
 	mkdir -p $(HANDOFF_ROOT)/doc/pins
@@ -55,7 +57,7 @@ HANDOFF_RESULTS = $(HANDOFF_BUILD)/results/asap7/$(HANDOFF_LEVEL)/$(HANDOFF_VARI
 HANDOFF_DIR = $(HANDOFF_OUT)/$(HANDOFF_VARIANT)/$(HANDOFF_LEVEL)
 HANDOFF_WORK = $(HANDOFF_OUT)/work/$(HANDOFF_VARIANT)/$(HANDOFF_LEVEL)
 # The kit build is extracted and characterised on the updated platform.
-HANDOFF_IS_KIT = $(filter $(HANDOFF_KIT_VARIANT),$(HANDOFF_VARIANT))
+HANDOFF_IS_KIT = $(filter $(HANDOFF_SHARD_KIT) $(HANDOFF_TOP_KIT),$(HANDOFF_VARIANT))
 HANDOFF_PLATFORM = $(if $(HANDOFF_IS_KIT),$(KIT_UPDATE_OUT)/asap7,$(TOP_FLOW_HOME)/platforms/asap7)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_KIT_slow = SS

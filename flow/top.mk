@@ -184,55 +184,66 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 	SHARD_GDS=$(SHARD_KIT_RESULTS)/6_final.gds \
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE) $(TOP_KIT_BANNED)" \
-	FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_ESTIMATE_NEW_NETS=1 ECO_GLOBAL_ROUTE_ALL=1 \
+	ECO_ESTIMATE_NEW_NETS=1 \
 	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
 	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	RCX_RULES=$(KIT_UPDATE_OUT)/asap7/rcx_patterns.rules
 
-.PHONY: top-kit-views top-kit-eco top-kit-reroute
+# The first round replaces the banned cells and routes every net again
+# (ECO_GLOBAL_ROUTE_ALL); the second (kit2) repairs on the first's own
+# extraction and routes only the nets that it changes, so the clock wires
+# stay. The first round's global route gave the clock nets new Steiner trees:
+# a leaf buffer of the register tree then sat 1,500 ohm from its driver
+# against 457 in the frozen top, its registers were clocked 53 ps later, and
+# hold missed by 41 ps at FF (run top_kit1). The second round also counts
+# the port budgets from the register that the extraction puts nearest the
+# mean clock arrival, as sign-off does (ECO_PORT_BUDGETS_EXTRACTED).
+TOP_KIT = kit2
+ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
+ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=$(TOP_KIT) ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
+
+.PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit-except
 top-kit-views:
 	$(MAKE) --no-print-directory TOP_VIEWS=$(TOP_KIT_VIEWS) SHARD_RESULTS=$(SHARD_KIT_RESULTS) top-views
 
 top-kit-eco: kit-update
 	$(MAKE) --no-print-directory top-kit-views
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
-	$(ORFS_TOP_KIT) do-6_report do-gds
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP_KIT1) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
-	{ echo "# Cells that the kit ECO replaced or resized and legalization then moved,"; \
-	  echo "# by rule and old cell, as kit_eco.tcl writes them (make top-kit-eco)"; \
-	  cat $(TOP_BUILD)/reports/asap7/mfib/kit/5_4_kit_eco_except.toml; } > $(TOP_FLOW_DIR)/../signoff/mfib_kit.except.toml
+	$(MAKE) --no-print-directory top-kit2
 
 # The kit ECO's route again, from its database saved before the route, and
 # the stages after it (run top_kit1)
 top-kit-reroute:
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_kit_reroute run
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
-	$(ORFS_TOP_KIT) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
-	$(ORFS_TOP_KIT) do-6_report do-gds
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_kit_reroute run
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP_KIT1) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 
-# A single stage from its saved input, for example make top-do-3_3_place_gp
-top-do-%: $(TOP_SHARD_VIEWS)
-	$(ORFS_TOP) do-$*
+# Second round of the kit build, from the first's final database
+top-kit2:
+	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP_KIT2) do-6_report do-gds
+	cp $(call top_variant_results,$(TOP_KIT))/6_1_fill.sdc $(call top_variant_results,$(TOP_KIT))/6_final.sdc
+	$(MAKE) --no-print-directory top-kit-except
 
-# Pictures of the placed and the routed top
-top-image: $(TOP_BUILD)/results/asap7/mfib/base/3_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_placed.png IMAGE_RESOLUTION=0.25 \
-	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
-
-top-route-image: $(TOP_BUILD)/results/asap7/mfib/base/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_routed.png IMAGE_RESOLUTION=0.25 \
-	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
-
-top-clean:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
-
-top-clean-views:
-	rm -rf $(TOP_VIEWS)
-
-.PHONY: top-synth-netlist
-top-synth-netlist:
-	@echo $(TOP_BUILD)/results/asap7/mfib/base/1_2_yosys.v
+# Except list of the kit top's frozen placement: every cell of the frozen top
+# that the two rounds moved, under the first round's rule or as resized or
+# moved beside its clock leaf by the second
+top-kit-except:
+	$(PYTHON) $(TOP_FLOW_DIR)/../scripts/frozen_except.py \
+		--frozen $(call top_variant_results,$(TOP_KIT_SOURCE))/6_final.def \
+		--first $(call top_variant_results,kit)/6_final.def \
+		--final $(call top_variant_results,$(TOP_KIT))/6_final.def \
+		--first-except $(TOP_BUILD)/reports/asap7/mfib/kit/5_4_kit_eco_except.toml \
+		--out $(TOP_BUILD)/reports/asap7/mfib/$(TOP_KIT)/except.toml
+	{ echo "# Cells of the frozen top that the kit build's rounds moved, by reason, as"; \
+	  echo "# scripts/frozen_except.py writes them from the rounds' layouts (make top-kit-eco)"; \
+	  cat $(TOP_BUILD)/reports/asap7/mfib/$(TOP_KIT)/except.toml; } > $(TOP_FLOW_DIR)/../signoff/mfib_kit.except.toml

@@ -23,6 +23,29 @@ set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+
+# Port budgets on the extraction
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, picked when the SDC is read. Read above, before any parasitics,
+# it picked u_port1/g_entry[0].stored[12] in every round of the top, whose
+# clock on the kit build's extraction came 7.4 ps before that of the
+# register picked with the extraction: the repair read hold on the inputs
+# 7 to 9 ps worse at FF than sign-off, and setup on them about 6 ps better
+# at SS (run top_eco4). With ECO_PORT_BUDGETS_EXTRACTED = 1 the SDC is read
+# again here, and the extraction after it, since OpenSTA times a load set
+# after the parasitics wrongly until they are read again. Earlier rounds
+# rebuild without it, as they ran.
+if {[info exists ::env(ECO_PORT_BUDGETS_EXTRACTED)] && $::env(ECO_PORT_BUDGETS_EXTRACTED)} {
+    array unset ::clock_arrival::chosen
+    source $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        puts "eco_load: port budgets count from [lindex [split $key ,] 1]"
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
