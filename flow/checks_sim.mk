@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 # Builds: the frozen shard is the variant base, the frozen top the variant eco4
 # (its timing ECO); the kit update's builds are the variant kit of the shard
-# and kit2 of the top.
+# and the top's last kit round (TOP_KIT).
 CHECK_SHARD_VARIANT ?= base
 CHECK_TOP_VARIANT ?= eco4
 SHARD_NETLIST ?= $(SIM_ROOT)/build/flow/mfib_shard/results/asap7/mfib_shard/$(CHECK_SHARD_VARIANT)/6_final.v

@@ -11,11 +11,11 @@ HANDOFF_THREADS ?= 1
 # The frozen shard is the variant base and the frozen top the variant eco4,
 # which the top's four rounds of timing ECO write from its routed base
 # variant. The kit update's ECO build is the variant kit of the shard and
-# the variant kit2 of the top, whose second round repairs the first.
+# the top's last kit round (TOP_KIT in top.mk).
 HANDOFF_SHARD_FROZEN ?= base
 HANDOFF_TOP_FROZEN ?= eco4
 HANDOFF_SHARD_KIT ?= kit
-HANDOFF_TOP_KIT ?= kit2
+HANDOFF_TOP_KIT ?= $(TOP_KIT)
 
 # One level and variant in a make of its own
 handoff_make = $(MAKE) --no-print-directory HANDOFF_LEVEL=$(1) HANDOFF_BUILD=$(2) HANDOFF_VARIANT=$(3)

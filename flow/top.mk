@@ -198,12 +198,24 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 # against 457 in the frozen top, its registers were clocked 53 ps later, and
 # hold missed by 41 ps at FF (run top_kit1). The second round also counts
 # the port budgets from the register that the extraction puts nearest the
-# mean clock arrival, as sign-off does (ECO_PORT_BUDGETS_EXTRACTED).
-TOP_KIT = kit2
+# mean clock arrival, as sign-off does (ECO_PORT_BUDGETS_EXTRACTED). Its
+# route from the guides left 4 slew pins, 1 clock pin and 1 hold endpoint
+# (run top_kit2). The third round (kit3) repairs those on kit2's extraction,
+# resizes a slow clock pin's SLVT driver (ECO_CLOCK_DRIVERS), buffers the
+# data pins that the hold repair leaves (ECO_HOLD_PINS), and routes only the
+# nets that it changes, keeping every other wire (ECO_ROUTE_ALL = 0). It
+# left one pin over the slew limit, at the end of a 118 um wire from an SLVT
+# buffer, which the fourth round (kit4) splits with a buffer half-way
+# (ECO_SLEW_PINS, run top_kit3).
+TOP_KIT = kit4
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
-ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=$(TOP_KIT) ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
+ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
+top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
+	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(3)
+ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2)
+ORFS_TOP_KIT4 = $(call top_kit_round,kit4,kit3,ECO_SLEW_PINS=1)
 
-.PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit-except
+.PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit3 top-kit4 top-kit-except
 top-kit-views:
 	$(MAKE) --no-print-directory TOP_VIEWS=$(TOP_KIT_VIEWS) SHARD_RESULTS=$(SHARD_KIT_RESULTS) top-views
 
@@ -215,6 +227,8 @@ top-kit-eco: kit-update
 	$(ORFS_TOP_KIT1) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 	$(MAKE) --no-print-directory top-kit2
+	$(MAKE) --no-print-directory top-kit3
+	$(MAKE) --no-print-directory top-kit4
 
 # The kit ECO's route again, from its database saved before the route, and
 # the stages after it (run top_kit1)
@@ -225,18 +239,29 @@ top-kit-reroute:
 	$(ORFS_TOP_KIT1) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
 
-# Second round of the kit build, from the first's final database
+# Later rounds of the kit build, each from the one before: the ECO, the Vt
+# stages, the final report and GDS
+define top_kit_later
+	$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(1) do-6_report do-gds
+	cp $(call top_variant_results,$(2))/6_1_fill.sdc $(call top_variant_results,$(2))/6_final.sdc
+endef
+
 top-kit2:
-	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
-	$(ORFS_TOP_KIT2) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
-	$(ORFS_TOP_KIT2) do-6_report do-gds
-	cp $(call top_variant_results,$(TOP_KIT))/6_1_fill.sdc $(call top_variant_results,$(TOP_KIT))/6_final.sdc
+	$(call top_kit_later,$(ORFS_TOP_KIT2),kit2)
+
+top-kit3:
+	$(call top_kit_later,$(ORFS_TOP_KIT3),kit3)
+
+top-kit4:
+	$(call top_kit_later,$(ORFS_TOP_KIT4),kit4)
 	$(MAKE) --no-print-directory top-kit-except
 
 # Except list of the kit top's frozen placement: every cell of the frozen top
-# that the two rounds moved, under the first round's rule or as resized or
-# moved beside its clock leaf by the second
+# that the rounds moved, under the first round's rule or as resized or
+# moved beside its clock leaf by a later one
 top-kit-except:
 	$(PYTHON) $(TOP_FLOW_DIR)/../scripts/frozen_except.py \
 		--frozen $(call top_variant_results,$(TOP_KIT_SOURCE))/6_final.def \

@@ -2,7 +2,9 @@
 """Except list of sign-off's [frozen] placement for an ECO of two rounds.
 
 Reads the COMPONENTS of three DEFs: the frozen build, the ECO's first round
-and its last round. A standard cell of the frozen build whose place or
+and its last round (rounds in between need no DEF: legalization moves only
+new and resized cells, so a later move shows as a cell that differs from the
+first round's, or as a register moved beside its clock leaf). A standard cell of the frozen build whose place or
 orientation differs in the last round is listed, grouped by its reason:
 - moved in the first round: the group that the first round wrote for it
   (its own except list, --first-except);
@@ -79,8 +81,8 @@ def main():
     parser.add_argument("--first", required=True, help="DEF of the ECO's first round")
     parser.add_argument("--final", required=True, help="DEF of the ECO's last round")
     parser.add_argument("--first-except", required=True, help="except list of the first round")
-    parser.add_argument("--resized", default="resized by the second round's repair")
-    parser.add_argument("--clock-leaf", default="register moved beside its clock leaf by the second round")
+    parser.add_argument("--resized", default="resized by a later round's repair")
+    parser.add_argument("--clock-leaf", default="register moved beside its clock leaf by a later round")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -26,9 +26,9 @@ def test_groups_each_moved_cell_by_its_round(tmp_path):
         "except = [\n"
         "    # next drive: BUFx2_ASAP7_75t_R\n"
         '    "u_a.x1",\n'
-        "    # register moved beside its clock leaf by the second round\n"
+        "    # register moved beside its clock leaf by a later round\n"
         '    "u_a.r[1]",\n'
-        "    # resized by the second round's repair\n"
+        "    # resized by a later round's repair\n"
         '    "u_a.x2",\n'
         "]\n")
     assert "3 cells listed" in result.stdout

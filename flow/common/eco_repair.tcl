@@ -12,6 +12,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$estimate_new_nets} {
     eco_read_parasitics
 }
+# Buffers half-way along the wires that repair_design leaves
+# (ECO_SLEW_PINS = 1)
+if {[info exists ::env(ECO_SLEW_PINS)] && $::env(ECO_SLEW_PINS)} {
+    source [file join [file dirname [info script]] eco_slew_pins.tcl]
+    if {[eco_slew_pins] && $estimate_new_nets} {
+        eco_read_parasitics
+    }
+}
 
 # ECO_SETUP_MOVES = size keeps the setup repair to moves that make no new net
 # (sizing, Vt and pin swaps).
@@ -26,6 +34,17 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 if {$estimate_new_nets} {
     eco_read_parasitics
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal {*}$sizing_only -verbose
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+# Buffers at the data pins that the hold repair left (ECO_HOLD_PINS = 1),
+# after the last sizing, which can speed up a short path again
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS)} {
+    source [file join [file dirname [info script]] eco_hold_pins.tcl]
+    if {[eco_hold_pins] && $estimate_new_nets} {
+        eco_read_parasitics
+    }
     report_worst_slack -max
     report_worst_slack -min
 }

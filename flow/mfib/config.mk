@@ -106,6 +106,13 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export ECO_SLEW_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# With ECO_HOLD_PINS = 1, an endpoint that the hold repair leaves gets
+# buffers of this cell at its data pin, up to this many passes, while its
+# setup slack keeps the setup margin plus this cost in ps, about one such
+# buffer at SS (eco_hold_pins.tcl).
+export ECO_HOLD_PIN_CELL = BUFx3_ASAP7_75t_R
+export ECO_HOLD_PIN_PASSES = 4
+export ECO_HOLD_PIN_SETUP_COST = 30
 # A register farther than this from its clock leaf's driver goes back beside
 # it (eco_clock_leaves.tcl).
 export ECO_CLOCK_LEAF_UM = 80
@@ -116,6 +123,9 @@ export ECO_CLOCK_SLEW_PS = 80
 # Pins slower than this at SS get an SLVT driver after the route, against
 # the Liberty's 320 ps (eco_data_vt.tcl).
 export ECO_VT_SLEW_PS = 305
+# With ECO_SLEW_PINS = 1, an input pin over that slew after the slew repair
+# gets a buffer of this cell half-way along its wire (eco_slew_pins.tcl).
+export ECO_SLEW_PIN_CELL = BUFx4_ASAP7_75t_L
 # The ECO's detailed route starts from the guides, not from the routed
 # wires (eco_finish.tcl).
 export ECO_ROUTE_ALL = 1
