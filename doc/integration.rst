@@ -211,7 +211,7 @@ Target                Level        Variant Build
 ``handoff-shard``     mfib_shard   base    frozen shard, run shard_route2
 ``handoff-top``       mfib         eco4    frozen top, run top_eco4
 ``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, shard_kit2
-``handoff-top-kit``   mfib         kit     kit ECO on the top, top_kit1
+``handoff-top-kit``   mfib         kit4    kit ECO on the top, top_kit4
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the
@@ -242,8 +242,10 @@ builds the updated platform from the installed one. The kit ECO replaces each
 banned cell of the frozen database in place, by the next allowed drive or by
 the AO or OA gate of the same inputs with an inverter behind it. It then
 repairs timing under the raised capacitance and legalizes only the changed
-cells. The shard's ECO routes the changed nets incrementally, and the top's
-routes every net again from a new global route. The RTL, pins, pin order, outline
+cells. The shard's ECO routes the changed nets incrementally. The top's
+first round routes every net again from a new global route, and three
+timing rounds follow on its own extraction, the last two routing only the
+nets that they change. The RTL, pins, pin order, outline
 and macro placement are kept, and the sign-off of run shard_kit2 found no
 change to the shard's pins, pin order or outline.
 
@@ -261,26 +263,32 @@ banned cells left             n/a              0
 
 The setup path of run shard_route2 ends at an SRAM input, hence the estimate.
 
-At the top the ECO (run top_kit1) replaced 5,278 BUFx2 cells by BUFx3 and
-5,056 four-input gates, nearly all OAI22x1, by an OA gate and an inverter. It
-routes every net again, and the kit top is not yet closed. Its views are
-written for integration trials only.
+At the top the first round (run top_kit1) replaced 5,278 BUFx2 cells by
+BUFx3 and 5,056 four-input gates, nearly all OAI22x1, by an OA gate and an
+inverter, and routed every net again. Three timing rounds on its own
+extraction (runs top_kit2 to top_kit4) closed it; sign-off judges the last,
+the variant kit4, and its views are the kit top's hand-off.
 
-============================= ================ ============
-Top figure                    top_eco4         top_kit1
-============================= ================ ============
-worst setup, SS               +0.06 ps         -14.9 ps
-hold, FF                      +4.3 ps          -40.9 ps
-pins over the slew limit, SS  0                55
-clock-pin slew, TT            59.2 ps          62.8 ps
-drop, VDD and VSS (estimate)  1.36%, 1.45%     1.40%, 1.37%
-power (estimate)              504.7 mW         509.8 mW
-cells added, resized, moved   n/a              5,302, 10,388, 2,878
-nets routed again             n/a              all 57,141
-banned cells left             n/a              0
-============================= ================ ============
+============================= ================ ============ ============
+Top figure                    top_eco4         top_kit1     top_kit4
+============================= ================ ============ ============
+worst setup, SS               +0.06 ps         -14.9 ps     +4.61 ps
+hold, SS and FF               +5.4, +4.3 ps    -7.2, -40.9  +3.2, +5.1 ps
+pins over the slew limit, SS  0                55           0
+clock-pin slew, TT            59.2 ps          62.8 ps      52.6 ps
+port-register skew, SS        38.5 ps          34.3 ps      33.6 ps
+drop, VDD and VSS (estimate)  1.36%, 1.45%     1.40%, 1.37% 1.40%, 1.34%
+power (estimate)              504.7 mW         509.8 mW     510.1 mW
+cells added, resized, moved   n/a              5,302,       6,028,
+                                               10,388,      10,714,
+                                               2,878        2,885
+nets routed again             n/a              all 57,141   52,028
+banned cells left             n/a              0            0
+============================= ================ ============ ============
 
-The kit top's misses come from its route: the lanes into the shards took
-other routes than in the frozen top, and the worst reaches 642 ps of slew
-from the same BUFx3 driver that met the limit there. The kit build needs a
-timing round on its own extraction, as the frozen top had.
+The kit top's first round gave the clock nets new Steiner trees in its route
+of every net, which moved some registers' clock by up to 53 ps against the
+frozen top; the later rounds repaired hold around that with buffers. The
+mean clock arrival at the top's registers, from which the port budgets count,
+is 547.7 ps at SS, 426.8 ps at TT and 359.2 ps at FF in the kit top (run
+top_kit4).

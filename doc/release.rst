@@ -24,7 +24,7 @@ Build        Level        Variant Made by                              Run
 frozen shard mfib_shard   base    ``make shard-final``                 shard_route2
 frozen top   mfib         eco4    ``make top-final``, ``make top-eco`` top_eco4
 kit shard    mfib_shard   kit     ``make shard-kit-eco``               shard_kit2
-kit top      mfib         kit     ``make top-kit-eco``                 top_kit1
+kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4
 ============ ============ ======= ==================================== ===========
 
 The RTL, the testbench and its vectors, the reference and Murphi models, the
@@ -45,19 +45,24 @@ frozen top   open only on the M4.W.3      top_eco4: +0.06 ps setup, +4.3 ps hold
                                           clocks, LVS and own checks pass
 kit shard    SIGNOFF PASS                 shard_kit2, again at 0c3196f with its
                                           pin table: +9.9 ps setup, +4.6 ps hold
-kit top      SIGNOFF FAIL on slack,       top_kit1 at 0c3196f: -14.9 ps setup,
-             electrical and clocks        -40.9 ps hold, 55 slew pins, 62.8 ps
-                                          clock pin, 0 banned cells, LVS clean
+kit top      open only on the M4.W.3      top_kit4 at 66264e6: +4.61 ps setup,
+             'tool:' row                  +3.2 ps hold (SS), +5.1 ps (FF), no
+                                          slew pin over, 52.6 ps clock pin,
+                                          1.40% and 1.34% drop, 0 banned cells,
+                                          LVS and own checks pass
 ============ ============================ ========================================
 
 The README's table of targets gives each figure with its run and commit.
 ``signoff run --release`` gives SIGNOFF PASS for both shard builds (the
 frozen shard and its kit build, at commit 6515583). It has not run at the
-top, where the drc row of the sign-off command stays open. The frozen top's
+tops, where the drc row of the sign-off command stays open. The frozen top's
 sign-off of run top_eco4 was made in two parts: its routing check was killed
 by the memory limit while the kit ECO routed beside it, and was run again
-with drc and power alone. No clean checkout has yet run ``make signoff``
-through all four builds.
+with drc and power alone. The kit top's sign-off of run top_kit4 was one
+whole run. No clean checkout has yet run ``make signoff`` through all four
+builds: it rebuilds both levels from synthesis, the top's four timing rounds
+and the kit top's four rounds, which takes longer than one working session
+on this machine.
 
 Open items
 ----------
@@ -66,14 +71,13 @@ Each item below keeps the release back, and each that sign-off judges stands
 in ``signoff/pending``.
 
 - The top's drc reads the SRAMs inside the shards' GDS as empty cells and
-  reports M4.W.3 markers on them (11,968 in run top_eco4). This is a fault
-  of the sign-off command at the top, and the shard's own clean drc stands
-  in. With it open, ``signoff run --release`` cannot pass at the top.
-- The kit top (run top_kit1) misses setup by 14.9 ps at SS, hold by 40.9 ps at FF, the slew limit on
-  55 pins and the clock-pin limit on one. Its ECO replaced every banned
-  cell and repaired to +5.1 ps setup and +2.9 ps hold on its own figures, but
-  its route of every net moved the lanes into the shards, and no timing round
-  has yet run on its own extraction.
+  reports M4.W.3 markers on them (11,968 in run top_eco4, 12,076 in run
+  top_kit4, the latter with the top's ``[[macro]]`` of the SRAM naming its
+  LEF and Liberty). This is a fault of the sign-off command at the top, and
+  the shard's own clean drc stands in. With it open, ``signoff run
+  --release`` cannot pass at either top.
+- No clean checkout has run ``make signoff`` through all four builds (see
+  Sign-off above).
 - A shard queue's eighth entry is never used (design review D7). The credit
   rule is in the top's request crossbar, and changing it needs a new top
   from synthesis.

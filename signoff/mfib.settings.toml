@@ -2,8 +2,13 @@
 design = "designs/mfib.json"
 patience = 4
 
+# The SRAMs sit inside the shards' GDS as empty cells. Their LEF and Liberty
+# are named here so that the top's drc may read them as black boxes, as the
+# shard's own run does; the M4.W.3 row in signoff/pending gives what it read.
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 model = ["sim/fakeram_256x128.v"]
 
 [[mode]]

@@ -14,16 +14,18 @@ over eight placements of the partition `mfib_shard`.
 shard_route2) and after the kit update by ECO (run shard_kit2). The frozen
 top is four rounds of scripted timing ECO on the routed top of run
 top_route6 and a last stage of Vt swaps on its routed database (runs
-top_eco1 to top_eco4). Its timing now meets at every corner (+0.06 ps setup
-at SS, +4.3 ps hold at FF) and its own checks pass, flat timing included.
-Its `signoff` run stays open on one row only, the M4.W.3 markers that the
-command reports inside the shards because it reads the SRAMs there as empty
-cells (a fault of the command, listed in `signoff/pending`), so the design
-is not signed off. The kit-update ECO of the top (run top_kit1) replaced
-every banned cell and is routed with no marker, but misses setup by
-14.9 ps, hold by 40.9 ps and the slew limit on 55 pins, and has not yet had
-a timing round of its own. Every open item stands in `signoff/pending` and
-in the Release 1.0 notes.
+top_eco1 to top_eco4); its timing meets at every corner (+0.06 ps setup at
+SS, +4.3 ps hold at FF) and its own checks pass, flat timing included. The
+kit top is four ECO rounds on the frozen top (runs top_kit1 to top_kit4):
+the first replaced every banned cell and routed every net again, and three
+timing rounds on its own extraction closed it (+4.6 ps setup at SS, +3.2 ps
+hold at SS and +5.1 ps at FF, no slew pin over, 52.6 ps clock-pin slew at
+TT), with every own check passing. The `signoff` runs of both tops stay
+open on one row only, the M4.W.3 markers that the command reports inside
+the shards because it reads the SRAMs there as empty cells, even with the
+top's `[[macro]]` of the SRAM naming its LEF and Liberty (a fault of the
+command, listed in `signoff/pending`), so neither top is signed off. Every
+open item stands in `signoff/pending` and in the Release 1.0 notes.
 
 ## Targets and results
 
@@ -36,32 +38,32 @@ ECO under the update.
 | Uniform lookups per cycle | at least 3.99 | 3.9995 (bench `workload`, 7784f38) | same RTL |
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38) | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583) | SIGNOFF PASS (shard_kit2, 3956fc9; with `--release` at 6515583; again with its pin table at 0c3196f) |
 | Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.30% (shard_route2) | 0.31% (shard_kit2) |
 | Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps (shard_route2) | in sign-off, passed (shard_kit2) |
-| Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); 0 at the top (`make check-banned`, top_kit1) |
-| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row (top_eco4, 13442f7, routing and drc again at 0c3196f) | SIGNOFF FAIL on slack, electrical and clocks; drc open only on the M4.W.3 'tool:' row (top_kit1, 0c3196f) |
-| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0, every net routed again (top_kit1) |
-| Top detailed route | no marker | 0 after pass 4 (top_route6); each ECO round routed from the guides, 0 after pass 9 (top_eco4) | 0 after pass 6 (top_kit1) |
-| Top setup at SS | at least 0 | +0.06 ps (top_eco4, cf15729) | -14.9 ps, 13 endpoints (top_kit1, 0c3196f) |
-| Top hold at SS, FF | at least 0 | +5.4 ps, +4.3 ps (top_eco4) | -7.2 ps at SS, -40.9 ps at FF on 214 endpoints (top_kit1) |
-| Top slew | at most 320 ps | no pin over at SS (top_eco4) | 55 pins over at SS, worst 642 ps (top_kit1) |
-| Top clock-pin slew at TT | at most 60 ps | 59.2 ps (top_eco4); own clock report passes | 62.8 ps on 1 pin (top_kit1) |
-| Top port-register skew at SS | within 45 ps of the mean | 38.5 ps (top_eco4) | 34.3 ps (top_kit1) |
-| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.37% VSS, an estimate (top_kit1) |
-| Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault); LVS clean (top_kit1) |
-| Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco4) | pass (top_kit1) |
-| Static IR sum of both levels (own check) | at most 2.5% | 1.75% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit1) |
-| Flat timing across both levels (own check) | at least 0 | +0.06 ps setup at SS, +4.3 ps hold at FF (`make check-flat-timing`, top_eco4) | -17.9 ps setup at SS, -40.9 ps hold at FF (`make own-checks-kit` steps, top_kit1) |
-| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (top_eco4) | pass on 8 chains (top_kit1) |
+| Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); 0 at the top (`make check-banned`, top_kit4) |
+| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row (top_eco4, 13442f7, routing and drc again at 0c3196f) | open only on the M4.W.3 'tool:' row (top_kit4, 66264e6, SIGNOFF OPEN with every other check passing) |
+| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0; every net routed again in the first round (top_kit1), the changed nets only in later rounds (top_kit2 to top_kit4) |
+| Top detailed route | no marker | 0 after pass 4 (top_route6); each ECO round routed from the guides, 0 after pass 9 (top_eco4) | 0 after pass 3 (top_kit4, only the changed nets, every other wire kept) |
+| Top setup at SS | at least 0 | +0.06 ps (top_eco4, cf15729) | +4.61 ps (top_kit4, 66264e6) |
+| Top hold at SS, FF | at least 0 | +5.4 ps, +4.3 ps (top_eco4) | +3.2 ps, +5.1 ps (top_kit4) |
+| Top slew | at most 320 ps | no pin over at SS (top_eco4) | no pin over at SS, worst 304 ps (top_kit4) |
+| Top clock-pin slew at TT | at most 60 ps | 59.2 ps (top_eco4); own clock report passes | 52.6 ps (top_kit4); own clock report passes |
+| Top port-register skew at SS | within 45 ps of the mean | 38.5 ps (top_eco4) | 33.6 ps (top_kit4) |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.34% VSS, an estimate (top_kit4) |
+| Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (top_kit4) |
+| Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco4) | pass (top_kit4) |
+| Static IR sum of both levels (own check) | at most 2.5% | 1.75% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit4) |
+| Flat timing across both levels (own check) | at least 0 | +0.06 ps setup at SS, +4.3 ps hold at FF (`make check-flat-timing`, top_eco4) | +1.29 ps setup at SS, +3.17 ps hold at SS, +5.10 ps at FF (`make own-checks-kit`, top_kit4) |
+| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (top_eco4) | pass on 8 chains (top_kit4) |
 | Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) (top_place4, 047d3ea) | kept |
 | Channels between partitions | at most 12 um | 10.8 um between the shard rows; the 57.2 um spine between the columns is the top's logic region, 19.9% utilized (7,078 um2 of cells in 35,484 um2; its fences are sized for 35 to 45%) (top_route6, 8763ab4) | kept |
 | Routing layers | shard M1-M6, top M1-M7 | as set (top_place1, shard_place2) | kept |
-| SLVT share | at most 28% of cells | 5.57% shard, 4.57% block (`make check-slvt`, top_eco4) | 5.55% shard, 4.58% block (top_kit1) |
-| Cells | about 200,000 | 217,296 routed (8 x 20,687 + 51,800) (`make check-slvt`, top_eco4) | 223,222 routed (8 x 20,765 + 57,102) (top_kit1) |
+| SLVT share | at most 28% of cells | 5.57% shard, 4.57% block (`make check-slvt`, top_eco4) | 5.55% shard, 4.63% block (top_kit4) |
+| Cells | about 200,000 | 217,296 routed (8 x 20,687 + 51,800) (`make check-slvt`, top_eco4) | 223,948 routed (8 x 20,765 + 57,828) (top_kit4) |
 
 Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates.
@@ -70,21 +72,37 @@ view and are estimates.
 
 - The frozen top meets setup at SS by only +0.06 ps, on input paths from
   `req0_data` and `req1_data` to the port's shard select. The ECO's own
-  timing reads these paths about 6 ps better than sign-off (+6.1 ps against
-  +0.1 ps from `req0_data[54]`), so its 5 ps margin did not cover them. The
-  difference has not been traced.
-- Each ECO round routes the whole top again from its guides (33 to 39
-  minutes on 12 threads), because routing only the changed nets stopped with
-  DRT-1231 on pins of unchanged flops beside changed cells. The new route
-  moved the worst slack by about 12 ps against the repair's own figure
-  (run top_eco4), which the Vt stage on the routed database then repaired.
+  timing read these paths about 6 ps better than sign-off (+6.1 ps against
+  +0.1 ps from `req0_data[54]`). The cause was found in the kit build's
+  second round (run top_kit2): the ECO read the SDC before the extraction,
+  so the register from which the port budgets count, the one nearest the
+  mean clock arrival, was picked on timing without wires
+  (`u_port1/g_entry[0].stored[12]` in every round), and its clock on the
+  extraction lay 7.4 ps from that of the register picked with it. The kit
+  build's second round reads the SDC again after the extraction
+  (`ECO_PORT_BUDGETS_EXTRACTED`); the frozen rounds rebuild as they ran.
+- The frozen top's ECO rounds and the kit top's second round route the
+  whole top again from their guides (28 to 39 minutes on 12 threads),
+  because routing only the changed nets stopped with DRT-1231 on pins of
+  unchanged flops beside changed cells in run top_eco1. The new route moved
+  the worst slack by 12 to 33 ps against the repair's own figure (runs
+  top_eco4, top_kit2), which the Vt stage on the routed database then
+  repaired. The kit top's third and fourth rounds route only their changed
+  nets and keep every other wire (`ECO_ROUTE_ALL = 0`); they met no
+  DRT-1231 and kept the repair's figures within 2 ps (runs top_kit3,
+  top_kit4). The frozen rounds rebuild as they ran.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
-  width marker (12,076 in run top_route6, the same with signoff 1.6d). This
+  width marker (11,968 in run top_eco4, 12,076 in run top_kit4, the latter
+  with the top's `[[macro]]` of the SRAM naming its LEF and Liberty). This
   is a fault of the sign-off command at this level (a 'tool:' row in
-  `signoff/pending`); the shard's own clean drc run stands in for the
-  inside of the shards.
+  `signoff/pending` for each top); the shard's own clean drc runs stand in
+  for the inside of the shards.
+- The kit top's first round routed every net again, which gave the clock
+  nets new Steiner trees and cost up to 53 ps of skew (run top_kit1); the
+  later rounds repaired around that skew with hold buffers rather than
+  restore the frozen top's clock wires.
 - The lane broadcast across the shard boundary has little margin: with the
   placed shard's views the top missed by 80 ps (run top_place1), and with the
   routed shard's views it meets by 10 ps (run top_place2).
@@ -122,9 +140,9 @@ check of the placed shard. Other targets:
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
 | `make top-eco` | four rounds of timing ECO on the routed top (variants eco to eco4, the last the frozen top), each routed from its guides, with SLVT drivers for slow register clock pins and, on the last, Vt swaps for the last setup and slew misses on the routed database |
 | `make signoff` | both levels to GDS, the top's ECO, the kit-update ECO at both levels, `signoff run` on all four builds, then the project's own checks on the frozen and the kit builds |
-| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard or top, into the variant `kit`; `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the top's from its database saved before the route |
+| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then three timing rounds on its own extraction, `kit2` to `kit4`, the last the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit4` one later round, and `make top-kit-except` writes the kit top's except list |
 | `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
-| `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit` for the ECO) |
+| `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit4` for the ECO) |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
