@@ -244,7 +244,10 @@ to D8 come from a review of the design after its first routed top.
        where flat reads -94.4 ps. The rest is the 91 um wire from the
        shard's clock pin to its root buffer.
      - ``make check-flat-timing``; on run top_eco4 flat timing and sign-off
-       both read +0.06 ps setup at SS, and hold +4.3 ps at FF
+       both read +0.06 ps setup at SS, and hold +4.3 ps at FF; on run
+       top_kit4 flat timing reads +1.29 ps setup at SS against sign-off's
+       +4.61 ps through the views, and both read hold +3.17 ps at SS and
+       +5.10 ps at FF
    * - D5
      - Run top_route3 had 1,401 pins over the slew limit at SS, and in run
        top_route5 one 170 um net read 266 ps of wire delay after the global

@@ -272,3 +272,26 @@ top-kit-except:
 	{ echo "# Cells of the frozen top that the kit build's rounds moved, by reason, as"; \
 	  echo "# scripts/frozen_except.py writes them from the rounds' layouts (make top-kit-eco)"; \
 	  cat $(TOP_BUILD)/reports/asap7/mfib/$(TOP_KIT)/except.toml; } > $(TOP_FLOW_DIR)/../signoff/mfib_kit.except.toml
+
+# A single stage from its saved input, for example make top-do-3_3_place_gp
+top-do-%: $(TOP_SHARD_VIEWS)
+	$(ORFS_TOP) do-$*
+
+# Pictures of the placed and the routed top
+top-image: $(TOP_BUILD)/results/asap7/mfib/base/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_placed.png IMAGE_RESOLUTION=0.25 \
+	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+top-route-image: $(TOP_BUILD)/results/asap7/mfib/base/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_FILE=$(TOP_BUILD)/mfib_routed.png IMAGE_RESOLUTION=0.25 \
+	openroad -no_init -exit $(TOP_FLOW_DIR)/common/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
+
+top-clean-views:
+	rm -rf $(TOP_VIEWS)
+
+.PHONY: top-synth-netlist
+top-synth-netlist:
+	@echo $(TOP_BUILD)/results/asap7/mfib/base/1_2_yosys.v

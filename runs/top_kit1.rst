@@ -97,8 +97,10 @@ What is known and what was not done
   own extraction, which is what closed the frozen top (runs top_eco2 to
   top_eco4).
 - Why the launch clock of ``u_reset/g_pipe[3].u_strip/rst_n_out`` arrives
-  at 683 ps, against a mean of about 540 ps, was not traced. That register
-  was moved beside its clock buffer in run top_eco1.
+  at 683 ps, against a mean of about 540 ps, was not traced in this run.
+  That register was moved beside its clock buffer in run top_eco1. (Run
+  top_kit2 found the same 682 ps in the frozen top, and the miss in the
+  register's data net, which the route of every net doubled.)
 - The next step is a timing round on the kit build's extraction (eco.tcl
   with ``ECO_ESTIMATE_NEW_NETS``, about 55 minutes), then the Vt stage, as
   for the frozen top.
