@@ -54,7 +54,7 @@ kit top      open only on the M4.W.3      top_kit4 at 66264e6: +4.61 ps setup,
 
 The README's table of targets gives each figure with its run and commit.
 ``signoff run --release`` gives SIGNOFF PASS for both shard builds (the
-frozen shard and its kit build, at commit 6515583). It has not run at the
+frozen shard and its kit build, at commits 6515583 and 06e76b5). It has not run at the
 tops, where the drc row of the sign-off command stays open. The frozen top's
 sign-off of run top_eco4 was made in two parts: its routing check was killed
 by the memory limit while the kit ECO routed beside it, and was run again
@@ -72,7 +72,7 @@ in ``signoff/pending``.
 
 - The top's drc reads the SRAMs inside the shards' GDS as empty cells and
   reports M4.W.3 markers on them (11,968 in run top_eco4, 12,076 in run
-  top_kit4, the latter with the top's ``[[macro]]`` of the SRAM naming its
+  top_kit4, both again with the top's ``[[macro]]`` of the SRAM naming its
   LEF and Liberty). This is a fault of the sign-off command at the top, and
   the shard's own clean drc stands in. With it open, ``signoff run
   --release`` cannot pass at either top.

@@ -167,6 +167,8 @@ so that the top's drc might read the SRAMs inside the shards' GDS as black
 boxes, as the shard's own run does. The count did not change (12,076, as in
 run top_kit1 without them): sign-off still reads those SRAMs as empty cells.
 The kit shard's own drc (run shard_kit2) is clean on the same via arrays.
+A drc-only run of the frozen top (top_eco4, ``--only drc`` at commit
+06e76b5) with the same settings read 11,968 M4.W.3 markers, as before.
 
 Own checks (``make own-checks-kit``, then ``make check-ir-sum`` on this
 run's report): no banned cell in either level's netlist, scan flush of the

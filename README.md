@@ -39,7 +39,7 @@ ECO under the update.
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38) | same RTL |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583) | SIGNOFF PASS (shard_kit2, 3956fc9; with `--release` at 6515583; again with its pin table at 0c3196f) |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583 and at 06e76b5) | SIGNOFF PASS (shard_kit2, 3956fc9; again with its pin table at 0c3196f; with `--release` at 6515583 and at 06e76b5) |
 | Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.30% (shard_route2) | 0.31% (shard_kit2) |
@@ -54,7 +54,7 @@ ECO under the update.
 | Top clock-pin slew at TT | at most 60 ps | 59.2 ps (top_eco4); own clock report passes | 52.6 ps (top_kit4); own clock report passes |
 | Top port-register skew at SS | within 45 ps of the mean | 38.5 ps (top_eco4) | 33.6 ps (top_kit4) |
 | Top static IR drop | at most 2.0% (its share of 2.5%) | 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.34% VSS, an estimate (top_kit4) |
-| Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (top_kit4) |
+| Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault; the same with the SRAM's LEF and Liberty named at the top, drc again at 06e76b5); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (top_kit4) |
 | Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco4) | pass (top_kit4) |
 | Static IR sum of both levels (own check) | at most 2.5% | 1.75% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit4) |
 | Flat timing across both levels (own check) | at least 0 | +0.06 ps setup at SS, +4.3 ps hold at FF (`make check-flat-timing`, top_eco4) | +1.29 ps setup at SS, +3.17 ps hold at SS, +5.10 ps at FF (`make own-checks-kit`, top_kit4) |
@@ -94,8 +94,8 @@ view and are estimates.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
-  width marker (11,968 in run top_eco4, 12,076 in run top_kit4, the latter
-  with the top's `[[macro]]` of the SRAM naming its LEF and Liberty). This
+  width marker (11,968 in run top_eco4 and 12,076 in run top_kit4, both
+  again with the top's `[[macro]]` of the SRAM naming its LEF and Liberty). This
   is a fault of the sign-off command at this level (a 'tool:' row in
   `signoff/pending` for each top); the shard's own clean drc runs stand in
   for the inside of the shards.
@@ -124,8 +124,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (13 min on
-12 cores at 404ea71): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (14 min on
+6 cores, beside a drc run, at 06e76b5): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
