@@ -27,6 +27,12 @@ kit shard    mfib_shard   kit     ``make shard-kit-eco``               shard_kit
 kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4
 ============ ============ ======= ==================================== ===========
 
+``make handoff`` ran from a clean checkout of commit e4291ba, with the
+build folder of the runs above: every manifest gives that commit with no
+file changed in the work tree, and ``sha256sum -c`` passes on the kit top's.
+The views themselves were written from the same databases before (the kit
+top's at 66264e6's flow scripts), and the clean checkout found them current.
+
 The RTL, the testbench and its vectors, the reference and Murphi models, the
 constraints of both modes, the flow scripts of both levels, the kit update's
 scripts, the four sign-off configurations and the project's own checks are
