@@ -201,10 +201,13 @@ occupancy, so it knows every dequeue in advance. For shard ``s`` in cycle
 
 * ``O(t + 1) = O(t) - D(t) + G(t - 1)`` (an issued request enters the queue
   one cycle after its issue),
-* the free credits are ``F(t) = 8 - G(t - 1) - O(t) + D(t)``.
+* the free credits are ``F(t) = 8 - O(t + 1) + D(t + 1)``, that is
+  ``8 - G(t - 1) - O(t) + D(t) + D(t + 1)``.
 
 After reset ``O = 0`` and ``G = 0``. A queue never holds more than eight
-entries, and a request waits at most seven cycles in it.
+entries, and a request waits at most seven cycles in it. The grants of cycle
+``t`` may take the entry that the dequeue of ``t + 1`` frees, so a queue
+fills to eight entries when four pipes keep one shard busy.
 
 Grant order
 ~~~~~~~~~~~

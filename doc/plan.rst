@@ -93,17 +93,17 @@ A credit is taken at grant (cycle ``t``), the lane reaches the queue at the
 end of ``t + 1``, and the earliest dequeue is ``t + 2``. Because the queue
 dequeues exactly one entry in every cycle it is not empty, the top knows each
 dequeue a cycle ahead and frees the credit in the dequeue cycle itself:
-``F(t) = 8 - G(t - 1) - O(t) + D(t)``. With ``F`` so defined,
-``O(t + 2) <= 8 - D(t + 1)``, so the queue never overflows. A credit is busy
+``F(t) = 8 - O(t + 1) + D(t + 1)``. With ``F`` so defined,
+``O(t + 2) <= 8``, so the queue never overflows, and a lane may take the
+entry of the request that leaves in the cycle it arrives, because the queue's
+head register already holds that request. A credit is busy
 for at least two cycles, and eight credits against a two-cycle loop keep a
 hot shard dequeuing in every cycle: four pipes on one shard settle at one
 grant a cycle, as the requirements ask. With credits returned over wires (about
 four cycles in transit) the review's cycle model fell to 3.992 lookups per
-cycle under uniform load. Because the credit count also holds back the grant of the
-cycle before, ``O(t + 1) + G(t) <= 8`` always, so with at least one entry
-leaving a queue never holds more than seven. A request therefore waits at
-most six cycles in the queue, and the specification states the looser bound
-of seven. The Murphi models of ``make model`` check this credit rule, the
+cycle under uniform load. A request finds at most seven entries ahead of it,
+so it waits at most seven cycles in the queue, and four pipes on one shard
+fill the queue to all eight entries. The Murphi models of ``make model`` check this credit rule, the
 round-robin pointers and the release deadline at a reduced size (two pipes,
 two shards, two credits), where a deliberately wrong credit formula or a
 release one cycle early is caught with a counterexample.
@@ -120,7 +120,7 @@ result to every slot of every pipe.
 
 A result is registered beside its shard six cycles after issue, plus its
 queue wait of up to seven, and written into the store a cycle later, so it
-is stored by issue plus 14 (plus 13 with the tighter bound above). In cycle
+is stored by issue plus 14. In cycle
 ``u`` every pipe releases slot ``(u - 18) mod 20``, which the stores look up
 by tag a cycle ahead, in ``u - 1``. The last write comes in issue plus 14 and
 the lookup in issue plus 17, and the release and output registers put the

@@ -676,9 +676,9 @@ def backpressure(run):
         return (max(pipes, key=lambda pipe: (pipe - pointer) % 4) + 1) % 4
 
     def grant_cases():
-        # Every partial grant. With the shard idle, three cycles of requests
-        # that are all granted (a, b and x pipes) leave F = 10 - a - b - x for
-        # the requesters that follow. The last of the x pipes, at a distance
+        # Every partial grant. With the shard idle, four cycles of requests
+        # that are all granted (a, b, e and x pipes) leave F = 12 - a - b - e - x
+        # for the requesters that follow. The last of the x pipes, at a distance
         # from the pointer that takes turns, leaves the pointer at the wanted
         # value. Shards take turns so that each queue is empty again when its
         # next case starts.
@@ -693,18 +693,20 @@ def backpressure(run):
             for shard in range(8):
                 wanted = (number + shard) % 4
                 for attempt in range(64):
-                    total = run.rng.randint(1, min(4, 8 - credits))
-                    pair = 10 - credits - total
-                    first = run.rng.randint(max(1, pair - 4), min(4, pair - 1))
-                    first_pipes = run.rng.sample(range(4), first)
-                    second_pipes = run.rng.sample(range(4), pair - first)
-                    before = after_last(second_pipes, after_last(first_pipes, run.model.pointer[shard]))
+                    total = run.rng.randint(1, 4)
+                    prefix = 12 - credits - total
+                    first = run.rng.randint(max(1, prefix - 8), min(4, prefix - 2))
+                    second = run.rng.randint(max(1, prefix - first - 4), min(4, prefix - first - 1))
+                    prefix_pipes = [run.rng.sample(range(4), size) for size in (first, second, prefix - first - second)]
+                    before = run.model.pointer[shard]
+                    for column in prefix_pipes:
+                        before = after_last(column, before)
                     distance = (pointer - 1 - before) % 4
                     if distance + 1 >= total and (distance == wanted or attempt >= 48):
                         break
                 reach = [(before + step) % 4 for step in range(distance + 1)]
                 third_pipes = [reach[-1]] + run.rng.sample(reach[:-1], total - 1)
-                columns = [first_pipes, second_pipes, third_pipes, pipes, [], [], []]
+                columns = prefix_pipes + [third_pipes, pipes, [], [], []]
                 for pipe in range(4):
                     for column in columns:
                         if pipe in column:

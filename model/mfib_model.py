@@ -259,7 +259,9 @@ class Mfib:
 
     def free_credits(self, shard):
         dequeue = 1 if self.occupancy[shard] else 0
-        return QUEUE_DEPTH - self.last_grants[shard] - self.occupancy[shard] + dequeue
+        queued = self.occupancy[shard] - dequeue + self.last_grants[shard]
+        next_dequeue = 1 if queued else 0
+        return QUEUE_DEPTH - queued + next_dequeue
 
     def step(self, rst_n, valid, data):
         t = self.cycle

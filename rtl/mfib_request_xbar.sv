@@ -107,13 +107,16 @@ module mfib_request_xbar (
         // Every outcome of the grant, for each pattern of requesting pipes. The
         // patterns come from registers early in the cycle, and the late hash result
         // only selects one. The free credits of the next cycle,
-        // F(t+1) = 8 - G(t) - O(t+1) + D(t+1), are kept as credit[k] = (F >= k).
+        // F(t+1) = 8 - G(t) - O(t+1) + D(t+1) + D(t+2), are kept as credit[k] = (F >= k).
+        // The grants of t + 1 reach the queue in the cycle after the dequeue of
+        // t + 2, so they may count on the entry that it frees. With Q = G(t) + O(t+1)
+        // - D(t+1), D(t+2) is (Q != 0), and F >= k reduces to Q <= 9 - k.
         always_comb begin
             for (int pattern = 0; pattern < 16; pattern++) begin
                 logic [2:0] count;
                 {count, table_pointer[pattern], table_grant[pattern]} = round_robin(pointer, credit, 4'(pattern));
                 for (int k = 1; k <= 4; k++) begin
-                    table_credit[pattern][k] = 4'(count) + next_queued <= 4'(8 - k);
+                    table_credit[pattern][k] = 4'(count) + next_queued <= 4'(9 - k);
                 end
             end
         end

@@ -162,8 +162,10 @@ module mfib_shard_queue (
 
         // The gate opens for every free entry among the next four whenever a lane is
         // valid. Its enable then comes from registers and one OR of the late lane
-        // valid bits, and a free entry that takes no lane only loads zeros.
-        assign free_window = (distance < 3'd4) && (4'(distance) < 4'd8 - occupancy);
+        // valid bits, and a free entry that takes no lane only loads zeros. The
+        // oldest entry counts as free in the cycle of its dequeue, since the head
+        // register already holds its copy, so a full queue takes a lane then.
+        assign free_window = (distance < 3'd4) && (4'(distance) < 4'd8 - occupancy + 4'(head_valid));
         assign load = free_window && (lane_valid != 4'd0);
 
         always_comb begin

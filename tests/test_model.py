@@ -243,9 +243,8 @@ def test_credit_rule_never_overfills_a_queue():
         assert request.issue + 2 <= request.dequeue <= request.issue + 9
         for t in range(request.issue + 2, request.dequeue + 1):
             occupancy[request.shard, t] = occupancy.get((request.shard, t), 0) + 1
-    # With four pipes the rule tops out one below the depth, because a
-    # credit is returned only in the cycle of its own dequeue.
-    assert model.QUEUE_DEPTH - 1 <= max(occupancy.values()) <= model.QUEUE_DEPTH
+    # Every entry is used, the one freed by a dequeue in the same cycle too
+    assert max(occupancy.values()) == model.QUEUE_DEPTH
 
     for pipe in range(4):
         issued = sorted(request.issue for request in requests if request.pipe == pipe)
