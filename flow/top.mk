@@ -145,24 +145,43 @@ top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
 top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) \
 	RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
 
+# Each round leaves a stamp beside its results, so that a run stopped in a
+# round starts again at that round and not at the first.
+top_round_done = $(call top_variant_results,$(1))/round.done
+
+define top_eco_finish
+	$(ORFS_TOP) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
+	$(ORFS_TOP) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(call top_variant_results,$(1))/6_1_fill.sdc $(call top_variant_results,$(1))/6_final.sdc
+endef
+
 .PHONY: top-eco
 top-eco: top-final
+	$(MAKE) --no-print-directory $(call top_round_done,$(TOP_FROZEN))
+
+$(call top_round_done,eco): $(TOP_RESULTS)/6_final.odb
 	$(call top_eco_round,eco,base,ECO_SLEW_MARGIN=10 ECO_SETUP_MOVES=all)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
 	cp $(call top_variant_results,eco)/6_1_fill.sdc $(call top_variant_results,eco)/6_final.sdc
+	touch $@
+
+$(call top_round_done,eco2): $(call top_round_done,eco)
 	$(call top_eco_round,eco2,eco)
-	$(ORFS_TOP) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
-	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds
-	cp $(call top_variant_results,eco2)/6_1_fill.sdc $(call top_variant_results,eco2)/6_final.sdc
+	$(call top_eco_finish,eco2)
+	touch $@
+
+$(call top_round_done,eco3): $(call top_round_done,eco2)
 	$(call top_eco_round,eco3,eco2)
-	$(ORFS_TOP) FLOW_VARIANT=eco3 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
-	$(ORFS_TOP) FLOW_VARIANT=eco3 do-6_report do-gds
-	cp $(call top_variant_results,eco3)/6_1_fill.sdc $(call top_variant_results,eco3)/6_final.sdc
+	$(call top_eco_finish,eco3)
+	touch $@
+
+$(call top_round_done,eco4): $(call top_round_done,eco3)
 	$(call top_eco_round,eco4,eco3,ECO_ESTIMATE_NEW_NETS=1)
 	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
 	$(ORFS_TOP) FLOW_VARIANT=eco4 do-6_report do-gds
 	cp $(call top_variant_results,eco4)/6_1_fill.sdc $(call top_variant_results,eco4)/6_final.sdc
+	touch $@
 
 # Kit update as an ECO on the frozen top
 # kit_eco.tcl replaces the banned cells of the frozen top (the variant eco4,
@@ -221,14 +240,27 @@ top-kit-views:
 
 top-kit-eco: kit-update
 	$(MAKE) --no-print-directory top-kit-views
+	$(MAKE) --no-print-directory $(call top_round_done,$(TOP_KIT))
+
+$(call top_round_done,kit): $(call top_round_done,$(TOP_KIT_SOURCE))
 	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP_KIT1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
 	$(ORFS_TOP_KIT1) do-6_report do-gds
 	cp $(call top_variant_results,kit)/6_1_fill.sdc $(call top_variant_results,kit)/6_final.sdc
+	touch $@
+
+$(call top_round_done,kit2): $(call top_round_done,kit)
 	$(MAKE) --no-print-directory top-kit2
+	touch $@
+
+$(call top_round_done,kit3): $(call top_round_done,kit2)
 	$(MAKE) --no-print-directory top-kit3
+	touch $@
+
+$(call top_round_done,kit4): $(call top_round_done,kit3)
 	$(MAKE) --no-print-directory top-kit4
+	touch $@
 
 # The kit ECO's route again, from its database saved before the route, and
 # the stages after it (run top_kit1)
