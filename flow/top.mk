@@ -130,20 +130,35 @@ top-routed: top-route
 # Timing and slew ECO on the routed top
 # eco.tcl repairs a variant's final database into the fill stage of the
 # next, from which the flow writes its 6_final.*. Each round reads the one
-# before against its extraction. The first three timed the nets that they
-# made without wire, so each closed on its own figures and missed in
-# sign-off (runs top_eco1 to top_eco3, -183, -80 and -18 ps). Rounds after
-# the first only resize for setup, at a 5% slew margin, and the fourth times
-# its new nets on their estimate (ECO_ESTIMATE_NEW_NETS). eco_clock_vt.tcl
-# gives the drivers of slow register clock pins the SLVT flavour, and on the
-# last round eco_data_vt.tcl does the same for slow data pins and for the
-# slowest cells of paths within the setup margin, which keeps the routing
-# that sign-off reads. eco4 is the frozen top. The flow copies 6_final.sdc from the route stage, which an
-# ECO variant lacks, so the recipe copies the ECO's own.
+# before against its extraction, and counts the port budgets from the
+# register that the extraction puts nearest the mean clock arrival, as
+# sign-off does (ECO_PORT_BUDGETS_EXTRACTED). Read before the extraction,
+# the SDC picked that register on timing without wires, 6 ps off sign-off's
+# at SS (runs top_eco4, top_kit2). Every round times the nets that it makes
+# on their placement estimate (ECO_ESTIMATE_NEW_NETS). Timed without wire,
+# the rounds of runs top_eco1 to top_eco3 closed on their own figures and
+# missed in sign-off by 183, 80 and 18 ps. The first round resizes and
+# buffers at a 10% slew margin and routes the whole top again from its
+# guides, since routing only its changed nets stopped with DRT-1231 on pins
+# of unchanged flops beside them (run top_eco1). The later
+# rounds only resize for setup, at a 5% slew margin, resize a slow clock
+# pin's SLVT driver (ECO_CLOCK_DRIVERS), buffer the data pins that the hold
+# repair leaves (ECO_HOLD_PINS), and route only the nets that they change,
+# keeping every other wire (ECO_ROUTE_ALL = 0): a route of the whole top from
+# its guides moved the worst slack by 12 to 33 ps against the repair's own
+# figure (runs top_eco4, top_kit2), the incremental route by under 2 ps
+# (runs top_kit3, top_kit4). The fourth also splits the wires that the slew
+# repair leaves (ECO_SLEW_PINS). eco_clock_vt.tcl gives the drivers of slow
+# register clock pins the SLVT flavour, and on the last round eco_data_vt.tcl
+# does the same for slow data pins and for the slowest cells of paths within
+# the setup margin, which keeps the routing that sign-off reads. eco4 is the
+# frozen top. The flow copies 6_final.sdc from the route stage, which an ECO
+# variant lacks, so the recipe copies the ECO's own.
 TOP_FROZEN = eco4
 top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
-top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) \
-	RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
+top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
+	ECO_ESTIMATE_NEW_NETS=1 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
+TOP_ECO_LATER = ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0
 
 # Each round leaves a stamp beside its results, so that a run stopped in a
 # round starts again at that round and not at the first.
@@ -166,17 +181,17 @@ $(call top_round_done,eco): $(TOP_RESULTS)/6_final.odb
 	touch $@
 
 $(call top_round_done,eco2): $(call top_round_done,eco)
-	$(call top_eco_round,eco2,eco)
+	$(call top_eco_round,eco2,eco,$(TOP_ECO_LATER))
 	$(call top_eco_finish,eco2)
 	touch $@
 
 $(call top_round_done,eco3): $(call top_round_done,eco2)
-	$(call top_eco_round,eco3,eco2)
+	$(call top_eco_round,eco3,eco2,$(TOP_ECO_LATER))
 	$(call top_eco_finish,eco3)
 	touch $@
 
 $(call top_round_done,eco4): $(call top_round_done,eco3)
-	$(call top_eco_round,eco4,eco3,ECO_ESTIMATE_NEW_NETS=1)
+	$(call top_eco_round,eco4,eco3,$(TOP_ECO_LATER) ECO_SLEW_PINS=1)
 	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt run
 	$(ORFS_TOP) FLOW_VARIANT=eco4 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
 	$(ORFS_TOP) FLOW_VARIANT=eco4 do-6_report do-gds
