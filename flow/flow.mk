@@ -69,6 +69,10 @@ shard-kit-eco: kit-update
 	$(ORFS_SHARD_KIT) RUN_SCRIPT=$(FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_SHARD_KIT) do-6_report do-gds
 	cp $(SHARD_VARIANT_RESULTS)/kit/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/kit/6_final.sdc
+	{ echo "# Cells that the kit ECO replaced or resized and legalization then moved,"; \
+	  echo "# by rule and old cell, as the ECO writes them to 5_4_kit_eco_except.toml"; \
+	  cat $(FLOW_BUILD)/mfib_shard/reports/asap7/mfib_shard/kit/5_4_kit_eco_except.toml; } \
+		> $(FLOW_DIR)/../signoff/mfib_shard_kit.except.toml
 
 # A single stage can be rerun from its saved input, for example
 # make shard-do-3_3_place_gp
