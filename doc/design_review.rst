@@ -272,16 +272,22 @@ to D8 come from a review of the design after its first routed top.
        run top_place8, so the router routes around them.
      - sign-off's lvs and grid checks on run top_route6 (clean)
    * - D7
-     - A shard queue never holds more than seven requests, because the
-       credit rule keeps ``O(t + 1) + G(t)`` at most eight, so one entry of
-       flops in each of the eight queues serves no function.
+     - A shard queue never held more than seven requests, because the
+       credit rule kept ``O(t + 1) + G(t)`` at most eight, so one entry of
+       flops in each of the eight queues served no function.
      - minor
-     - Open. The credit rule and the top's copy of each queue's occupancy
-       live in the request crossbar (``mfib_request_xbar``) of the top, so
-       using the eighth entry changes the top's RTL and needs a new top from
-       synthesis, with its place, tree, route and ECO rounds. The frozen top
-       of this release (run top_eco4) keeps the seven-entry rule.
-     - ``hot_shard``
+     - The free credits count the entry that the next cycle's dequeue
+       frees, ``F(t) = 8 - O(t + 1) + D(t + 1)``, in the top's request
+       crossbar, and a full queue takes a lane in the cycle of its dequeue,
+       since the head register already holds the leaving request. A request
+       still finds at most seven entries ahead of it. The change is in the
+       RTL of both levels, so both are built again from synthesis (the
+       release build from a clean checkout).
+     - ``hot_shard``, whose port-level trace of each queue's occupancy (from
+       every result's issue cycle and the hash of its key) must reach eight
+       and never pass it, and fails on the old rule (peak 7); the reference
+       model's test of the credit rule; both Murphi models (queue full,
+       lane at a full queue in the cycle of its dequeue, no overflow)
    * - D8
      - The scan chains ending on ungated flops (for the scan inputs' hold and
        port skew) and the top grid of run top_ir1 (1.51% and 1.26% as an

@@ -4,6 +4,9 @@
 module mfib_tb;
 
   localparam int PIPES = 4;
+  localparam int SHARDS = 8;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int RESULT_LATENCY = 20;
   localparam int ROW_BITS = 504;
   localparam int MAX_ROWS = 16384;
   localparam int MAX_MISMATCHES = 20;
@@ -65,6 +68,7 @@ module mfib_tb;
   real period_ns = 0.9;
   real half_ns = 0.45;
   int mismatches = 0;
+  int violations = 0;
   int cycle = 0;
   int row_index = 0;
   int window_cycles = 0;
@@ -72,10 +76,35 @@ module mfib_tb;
   int accepted [PIPES];
   int results [PIPES];
 
+  // shard queue trace
+  typedef enum logic [1:0] {LOOKUP = 2'd0, WRITE = 2'd1, SEED = 2'd2, RESERVED = 2'd3} request_kind_t;
+  typedef struct packed {
+    request_kind_t kind;
+    logic [75:0] key;
+  } request_t;
+  request_t pending [PIPES][$];
+  logic [75:0] staged_key;
+  logic [15:0] seed;
+  int occupancy [SHARDS];
+  int peak_occupancy;
+  int peak_shard;
+  int traced;
+  int dropped;
+  bit tracing;
+  bit in_reset;
+  int reset_cycle;
+
   function automatic void mismatch(string port, logic [87:0] expected, logic [87:0] got);
     mismatches++;
     if (mismatches <= MAX_MISMATCHES) begin
       $display("cycle %0d: %s expected %0h got %0h", cycle, port, expected, got);
+    end
+  endfunction
+
+  function automatic void violation(string message);
+    violations++;
+    if (violations <= MAX_MISMATCHES) begin
+      $display("cycle %0d: %s", cycle, message);
     end
   endfunction
 
@@ -119,6 +148,150 @@ module mfib_tb;
     end
   endtask
 
+  function automatic logic [2:0] shard_of(logic [75:0] key, logic [15:0] hash_seed);
+    logic [75:0] rotated;
+    logic [15:0] crc;
+    logic feedback;
+    for (int i = 0; i < 76; i++) begin
+      rotated[i] = key[(i - int'(hash_seed[3:0]) + 76) % 76];
+    end
+    crc = hash_seed;
+    for (int i = 75; i >= 0; i--) begin
+      feedback = crc[15] ^ rotated[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) begin
+        crc ^= 16'h1021;
+      end
+    end
+    return crc[2:0];
+  endfunction
+
+  task automatic clear_trace();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      dropped += pending[pipe].size();
+      pending[pipe].delete();
+    end
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      occupancy[shard] = 0;
+    end
+    staged_key = '0;
+    seed = '0;
+  endtask
+
+  // Results due up to E4 of a reset still appear, and every request issued
+  // later than 17 cycles before E1 is dropped without one. So the trace takes
+  // results until E4, which fixes each queue's occupancy exactly up to 15
+  // cycles before E1, and then starts over empty.
+  task automatic trace_results();
+    int grants [SHARDS];
+    logic [15:0] next_seed;
+    if (in_reset && cycle == reset_cycle + 4) begin
+      clear_trace();
+      tracing = 1'b1;
+    end
+    if (!tracing) begin
+      return;
+    end
+
+    // grants of cycle - 20
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      grants[shard] = 0;
+    end
+    next_seed = seed;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      request_t request;
+      logic [2:0] shard;
+      if (res_valid[pipe] !== 1'b1) begin
+        continue;
+      end
+      if (pending[pipe].size() == 0) begin
+        violation($sformatf("res%0d_valid with no request in flight on pipe %0d", pipe, pipe));
+        continue;
+      end
+      request = pending[pipe].pop_front();
+      traced++;
+      shard = 3'd0;
+      if (request.kind == LOOKUP || request.kind == WRITE) begin
+        shard = shard_of(request.key, seed);
+      end else if (request.kind == SEED) begin
+        next_seed = request.key[15:0];
+      end
+      if ($isunknown(shard)) begin
+        violation($sformatf("pipe %0d request issued in cycle %0d has an unknown shard",
+                            pipe, cycle - RESULT_LATENCY));
+        continue;
+      end
+      grants[shard]++;
+    end
+    seed = next_seed;
+
+    // occupancy of cycle - 18
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      int next_occupancy;
+      next_occupancy = (occupancy[shard] > 0 ? occupancy[shard] - 1 : 0) + grants[shard];
+      if (next_occupancy > QUEUE_DEPTH && occupancy[shard] <= QUEUE_DEPTH) begin
+        violation($sformatf("shard %0d queue holds %0d entries in cycle %0d, more than %0d",
+                            shard, next_occupancy, cycle - RESULT_LATENCY + 2, QUEUE_DEPTH));
+      end
+      if (next_occupancy > peak_occupancy) begin
+        peak_occupancy = next_occupancy;
+        peak_shard = shard;
+      end
+      occupancy[shard] = next_occupancy;
+    end
+  endtask
+
+  task automatic trace_beats();
+    if (!rst_n && !in_reset) begin
+      reset_cycle = cycle;
+    end
+    in_reset = !rst_n;
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [87:0] beat;
+      beat = req_data[pipe];
+      if (!(req_valid[pipe] && req_ready[pipe] === 1'b1)) begin
+        continue;
+      end
+      if (pipe != 0) begin
+        pending[pipe].push_back('{LOOKUP, beat[75:0]});
+      end else if ($isunknown(beat[87]) || (beat[87] && $isunknown(beat[86:85]))) begin
+        violation($sformatf("req0_data %0h accepted with an unknown beat kind", beat));
+      end else if (!beat[87]) begin
+        pending[pipe].push_back('{LOOKUP, beat[75:0]});
+      end else begin
+        case (beat[86:85])
+          2'd0: staged_key = beat[75:0];
+          2'd1: pending[pipe].push_back('{WRITE, staged_key});
+          2'd2: pending[pipe].push_back('{SEED, beat[75:0]});
+          default: pending[pipe].push_back('{RESERVED, beat[75:0]});
+        endcase
+      end
+    end
+  endtask
+
+  task automatic check_occupancy();
+    if (!tracing) begin
+      violation("shard queues not traced: the run has no reset");
+      return;
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pending[pipe].size() > 0) begin
+        violation($sformatf("pipe %0d ends with %0d requests and no result", pipe, pending[pipe].size()));
+      end
+    end
+    $display("shard queues: peak %0d entries in shard %0d, %0d requests traced, %0d dropped by reset",
+             peak_occupancy, peak_shard, traced, dropped);
+    if (test_name == "hot_shard") begin
+      if (traced == 0) begin
+        violation("hot_shard: no result traced, queue fill not checked");
+      end else if (peak_occupancy != QUEUE_DEPTH) begin
+        violation($sformatf("hot_shard: shard queues peak at %0d entries, not %0d",
+                            peak_occupancy, QUEUE_DEPTH));
+      end
+    end
+  endtask
+
   task automatic check_counts();
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       int expected_accepted;
@@ -153,7 +326,10 @@ module mfib_tb;
     if (reason != "") begin
       $display("%s", reason);
     end
-    if (mismatches > 0 || reason != "") begin
+    if (mismatches > MAX_MISMATCHES) begin
+      $display("%0d mismatches, the first %0d shown", mismatches, MAX_MISMATCHES);
+    end
+    if (mismatches > 0 || violations > 0 || reason != "") begin
       $display("BENCH FAIL");
     end else begin
       $display("BENCH PASS");
@@ -184,6 +360,13 @@ module mfib_tb;
       accepted[pipe] = 0;
       results[pipe] = 0;
     end
+    clear_trace();
+    peak_occupancy = 0;
+    peak_shard = 0;
+    traced = 0;
+    dropped = 0;
+    tracing = 1'b0;
+    in_reset = 1'b0;
     for (int index = 0; index < MAX_ROWS; index++) begin
       rows[index] = '0;
     end
@@ -205,11 +388,9 @@ module mfib_tb;
       end
       for (int step = 0; step < repeats; step++) begin
         check_outputs();
+        trace_results();
         drive_inputs();
-        if (mismatches >= MAX_MISMATCHES) begin
-          failure = "too many mismatches, run stopped";
-          return;
-        end
+        trace_beats();
         #(half_ns) clk = 1'b1;
         #(half_ns) clk = 1'b0;
         cycle++;
@@ -226,6 +407,7 @@ module mfib_tb;
       return;
     end
     check_counts();
+    check_occupancy();
     $display("%0d cycles checked", cycle);
     report_figure();
   endtask

@@ -22,9 +22,13 @@ type
   sent_t: 0..REQUESTS;
   occupancy_t: 0..DEPTH;
   grants_t: 0..PIPES;
-  position_t: 0..DEPTH-1;
   request_t: 0..SHARDS;
   age_t: 0..RELEASE;
+
+  -- A lane that finds a full queue before the dequeue of its cycle waits in
+  -- place DEPTH, which that dequeue frees.
+  count_t: 0..DEPTH + 1;
+  position_t: 0..DEPTH;
 
   -- Store entries are kept in turn order, as in the grant pipeline model.
   -- Entry 0 is the one written in this cycle.
@@ -75,7 +79,7 @@ var
 
   -- shard queues
   queue: array [shard_t] of array [position_t] of entry_t;
-  count: array [shard_t] of occupancy_t;
+  count: array [shard_t] of count_t;
   dequeued: array [shard_t] of boolean;
 
   -- requests not yet released, by age, and the result stores
@@ -83,12 +87,19 @@ var
   store: array [shard_t] of array [turn_t] of store_entry_t;
   release_sequence: array [pipe_t] of sent_t;
 
+-- Credits left in this cycle. The grants may count on the entry that the
+-- next cycle's dequeue frees.
 function free_credits(s: shard_t): 0..DEPTH;
 var
+  next: 0..DEPTH + PIPES;
   free: -2 * PIPES..DEPTH + 1;
 begin
-  free := DEPTH - last_grants[s] - occupancy[s] - grants[s];
+  next := occupancy[s] + last_grants[s];
   if occupancy[s] > 0 then
+    next := next - 1;
+  end;
+  free := DEPTH - next - grants[s];
+  if next > 0 then
     free := free + 1;
   end;
   if free < 0 | free > DEPTH then
@@ -202,8 +213,8 @@ ruleset p: pipe_t do
     s: shard_t;
   begin
     s := lane_due[p].shard;
-    if count[s] = DEPTH then
-      error "lane arrives at a full queue";
+    if count[s] > DEPTH | (count[s] = DEPTH & (dequeued[s] | !head_ready(s))) then
+      error "queue overflow";
     end;
     queue[s][count[s]].pipe := p;
     queue[s][count[s]].age := lane_due[p].age;
@@ -230,10 +241,10 @@ ruleset s: shard_t do
     result_sent[s].shard := s;
     result_sent[s].age := queue[s][0].age;
     result_sent[s].sequence := queue[s][0].sequence;
-    for j := 1 to DEPTH - 1 do
+    for j := 1 to DEPTH do
       queue[s][j - 1] := queue[s][j];
     end;
-    undefine queue[s][DEPTH - 1];
+    undefine queue[s][DEPTH];
     count[s] := count[s] - 1;
     dequeued[s] := true;
   end;
@@ -397,8 +408,11 @@ liveness "every request is issued and released"
   end;
 
 -- Each hazard that a check above is about must be reached
-cover "lane arrives before the dequeue of a full queue"
-  exists s: shard_t do count[s] = DEPTH & !dequeued[s] & queue[s][DEPTH - 1].fresh end;
+cover "queue full after its dequeue"
+  exists s: shard_t do count[s] = DEPTH & dequeued[s] end;
+
+cover "lane arrives at a full queue before its dequeue"
+  exists s: shard_t do count[s] = DEPTH + 1 end;
 
 cover "head waits with no credit"
   exists p: pipe_t do head_valid[p] & free_credits(head[p]) = 0 end;

@@ -21,8 +21,9 @@ const
   LAST_WRITE: RELEASE - 2;
   ENTRIES: RELEASE - FIRST_WRITE;
 
-  -- Longest stay at the head of a holding buffer, found by the model
-  HEAD_WAIT_LIMIT: 2;
+  -- A shard has at least one free credit in every cycle, so round-robin
+  -- order keeps a head waiting no longer than the other pipes' turns.
+  HEAD_WAIT_LIMIT: PIPES - 1;
 
 type
   pipe_t: 0..PIPES-1;
@@ -103,18 +104,40 @@ var
   write: array [write_time_t] of result_t;
   store: array [turn_t] of store_entry_t;
 
+-- The grants of this cycle may count on the entry that the next cycle's
+-- dequeue frees.
 function free_credits(s: shard_t): 0..DEPTH;
 var
+  next: 0..DEPTH + PIPES;
   free: -PIPES..DEPTH + 1;
 begin
-  free := DEPTH - last_grants[s] - occupancy[s];
+  next := occupancy[s] + last_grants[s];
   if occupancy[s] > 0 then
+    next := next - 1;
+  end;
+  free := DEPTH - next;
+  if next > 0 then
     free := free + 1;
   end;
   if free < 0 | free > DEPTH then
     error "free credits out of range";
   end;
   return free;
+end;
+
+function heads_on(s: shard_t): 0..PIPES;
+var
+  heads: 0..PIPES;
+begin
+  heads := 0;
+  for p: pipe_t do
+    if head_valid[p] then
+      if head[p] = s then
+        heads := heads + 1;
+      end;
+    end;
+  end;
+  return heads;
 end;
 
 function older(a: age_t): age_t;
@@ -135,8 +158,8 @@ end;
 
 -- The port loop and the credit loop meet only at the head of the holding
 -- buffer, so we check them apart. The port loop takes its grants as a free
--- input and the credit loop its heads. Joined, the two pipes never delay a
--- head more than two cycles, and the model had seven times the states.
+-- input and the credit loop its heads. Joined, the model had seven times the
+-- states.
 -- The result path is one shard's result store, which meets the credit loop
 -- only at the shard's results. It takes them as a free input within the
 -- write window that the credit loop checks.
@@ -313,7 +336,6 @@ begin
     undefine result[s][1].age;
 
     -- dequeue one entry when not empty
-    room := DEPTH - count[s];
     if count[s] > 0 then
       if queue[s][0].age - 2 > DEPTH - 1 then
         error "queue wait longer than DEPTH - 1 cycles";
@@ -333,9 +355,10 @@ begin
       end;
     end;
 
-    -- Enqueue in the shard's own pointer order. The lanes must find room
-    -- without the entry that leaves in the same cycle, as the credit formula
-    -- promises, so the queue needs no path from its read side to its write.
+    -- Enqueue in the shard's own pointer order. A lane may take the entry
+    -- that leaves in this cycle, since the head register already holds its
+    -- request, but no more.
+    room := DEPTH - count[s];
     enqueued := 0;
     last := shard_pointer[s];
     for step := 0 to PIPES - 1 do
@@ -598,13 +621,22 @@ cover "two lanes into one queue"
   loop = CREDIT_LOOP &
   exists s: shard_t do lane_valid[s][0] & lane_valid[s][1] end;
 
-cover "head waits with no credit"
+cover "more heads than credits"
   loop = CREDIT_LOOP &
-  exists p: pipe_t do head_valid[p] & free_credits(head[p]) = 0 end;
+  exists s: shard_t do heads_on(s) > free_credits(s) end;
 
-cover "queue full"
+-- Two lanes fill an empty queue at this size, so the cover asks for a queue
+-- that is full after a dequeue (a valid first result stage), as a full queue
+-- in the block must be.
+cover "queue full after a dequeue"
   loop = CREDIT_LOOP &
-  exists s: shard_t do count[s] = DEPTH end;
+  exists s: shard_t do count[s] = DEPTH & result[s][1].valid end;
+
+cover "lane arrives at a full queue in the cycle of its dequeue"
+  loop = CREDIT_LOOP &
+  exists s: shard_t do
+    count[s] = DEPTH & exists p: pipe_t do lane_valid[s][p] end
+  end;
 
 cover "head of queue waited DEPTH - 1 cycles"
   loop = CREDIT_LOOP &
