@@ -63,9 +63,16 @@ ORFS_SHARD_KIT = $(ORFS_SHARD) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=base \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	RCX_RULES=$(KIT_UPDATE_OUT)/asap7/rcx_patterns.rules
 
+# A stamp beside the results marks a finished ECO, so that make signoff
+# takes one made before it.
+SHARD_KIT_DONE = $(SHARD_VARIANT_RESULTS)/kit/round.done
+
 .PHONY: shard-kit-eco
-shard-kit-eco: FLOW_DONT_USE += $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
 shard-kit-eco: kit-update
+	$(MAKE) --no-print-directory $(SHARD_KIT_DONE)
+
+$(SHARD_KIT_DONE): FLOW_DONT_USE += $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
+$(SHARD_KIT_DONE): $(SHARD_VARIANT_RESULTS)/base/6_final.odb
 	$(ORFS_SHARD_KIT) RUN_SCRIPT=$(FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_SHARD_KIT) do-6_report do-gds
 	cp $(SHARD_VARIANT_RESULTS)/kit/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/kit/6_final.sdc
@@ -73,6 +80,7 @@ shard-kit-eco: kit-update
 	  echo "# by rule and old cell, as the ECO writes them to 5_4_kit_eco_except.toml"; \
 	  cat $(FLOW_BUILD)/mfib_shard/reports/asap7/mfib_shard/kit/5_4_kit_eco_except.toml; } \
 		> $(FLOW_DIR)/../signoff/mfib_shard_kit.except.toml
+	touch $@
 
 # A single stage can be rerun from its saved input, for example
 # make shard-do-3_3_place_gp
