@@ -26,8 +26,8 @@ bench:
 	signoff run signoff/mfib.toml --only lock,design,bench
 
 # Sign-off of both levels from a clean checkout
-# Both flows run to GDS; the top's timing ECO on its routed database gives the
-# frozen top. The kit update then runs as an ECO on the frozen shard and on
+# Both flows run to GDS; the timing ECO of each level on its routed database
+# gives the frozen shard and the frozen top. The kit update then runs as an ECO on the frozen shard and on
 # the frozen top. The sign-off command judges all four builds, and the
 # project's own checks run on the frozen and on the kit build. Every step runs
 # even after a failure, and the target fails if any of them did.
@@ -39,7 +39,7 @@ KIT_CHECKS = CHECK_BUILD=$(abspath build/own_sta_kit) SIM_BUILD=$(abspath build/
 
 .PHONY: own-checks own-checks-kit
 signoff:
-	$(MAKE) shard-final
+	$(MAKE) shard-eco
 	$(MAKE) top-eco
 	$(MAKE) shard-kit-eco
 	$(MAKE) top-kit-eco

@@ -39,25 +39,34 @@ shard-final:
 # Timing ECO on the routed shard
 # eco.tcl repairs the base variant's final database and writes the fill
 # stage of the variant eco, from which the flow's own final report and GDS
-# steps write eco/6_final.*.
+# steps write eco/6_final.*. The variant eco is the frozen shard: the routed
+# shard of the release build missed setup at SS by 15 ps on lane inputs into
+# queue entries (run release1), which the flow's own repair had left.
 # The flow copies 6_final.sdc from the route stage, which an ECO variant
-# lacks, so the recipe copies the ECO's own.
+# lacks, so the recipe copies the ECO's own. A stamp beside the results
+# marks a finished ECO.
+SHARD_FROZEN = eco
 ORFS_SHARD_ECO = $(ORFS_SHARD) FLOW_VARIANT=eco ECO_SOURCE_VARIANT=base
 SHARD_VARIANT_RESULTS = $(FLOW_BUILD)/mfib_shard/results/asap7/mfib_shard
+SHARD_ECO_DONE = $(SHARD_VARIANT_RESULTS)/eco/round.done
 
 .PHONY: shard-eco
 shard-eco: shard-final
+	$(MAKE) --no-print-directory $(SHARD_ECO_DONE)
+
+$(SHARD_ECO_DONE): $(SHARD_VARIANT_RESULTS)/base/6_final.odb
 	$(ORFS_SHARD_ECO) RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS_SHARD_ECO) do-6_report do-gds
 	cp $(SHARD_VARIANT_RESULTS)/eco/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/eco/6_final.sdc
+	touch $@
 
-# Kit update as an ECO on the routed shard
-# kit_eco.tcl replaces the banned cells of the base variant's final database
+# Kit update as an ECO on the frozen shard
+# kit_eco.tcl replaces the banned cells of the frozen shard's final database
 # and repairs it under the raised wire capacitance, into the variant kit. The
 # flow's load step reads LAYER_PARASITICS_FILE, not the platform's
 # SET_RC_TCL, so both name the raised layer RC. The banned list is read when
 # the recipe runs, after kit-update has written it.
-ORFS_SHARD_KIT = $(ORFS_SHARD) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=base \
+ORFS_SHARD_KIT = $(ORFS_SHARD) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(SHARD_FROZEN) \
 	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
 	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
@@ -72,7 +81,7 @@ shard-kit-eco: kit-update
 	$(MAKE) --no-print-directory $(SHARD_KIT_DONE)
 
 $(SHARD_KIT_DONE): FLOW_DONT_USE += $(strip $(file < $(KIT_UPDATE_OUT)/banned_cells.txt))
-$(SHARD_KIT_DONE): $(SHARD_VARIANT_RESULTS)/base/6_final.odb
+$(SHARD_KIT_DONE): $(SHARD_ECO_DONE)
 	$(ORFS_SHARD_KIT) RUN_SCRIPT=$(FLOW_DIR)/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_4_kit_eco run
 	$(ORFS_SHARD_KIT) do-6_report do-gds
 	cp $(SHARD_VARIANT_RESULTS)/kit/6_1_fill.sdc $(SHARD_VARIANT_RESULTS)/kit/6_final.sdc

@@ -8,10 +8,11 @@ TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_LIB_DIR = $(TOP_FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Shard database
-# The views follow the shard's latest database, routed where there is one and
-# placed before. While the shard flow rewrites its database, the views already
-# built stand.
-SHARD_RESULTS ?= $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard/base)
+# The views follow the shard's latest database: the frozen shard (the ECO on
+# the routed shard) where there is one, else the routed or the placed shard.
+# While the shard flow rewrites its database, the views already built stand.
+SHARD_VARIANTS = $(abspath $(TOP_FLOW_DIR)/../build/flow/mfib_shard/results/asap7/mfib_shard)
+SHARD_RESULTS ?= $(SHARD_VARIANTS)/$(if $(wildcard $(SHARD_VARIANTS)/$(SHARD_FROZEN)/6_final.odb),$(SHARD_FROZEN),base)
 SHARD_STAGE ?= $(if $(wildcard $(SHARD_RESULTS)/6_final.odb),6_final,3_place)
 SHARD_ODB = $(SHARD_RESULTS)/$(SHARD_STAGE).odb
 

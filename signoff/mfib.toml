@@ -17,7 +17,7 @@ gds = "$top_build/results/asap7/mfib/$top_variant/6_final.gds"
 [[macro]]
 name = "mfib_shard"
 lef = "$top_build/shard/mfib_shard.lef"
-gds = "$shard_build/results/asap7/mfib_shard/base/6_final.gds"
+gds = "$shard_build/results/asap7/mfib_shard/eco/6_final.gds"
 lib = { slow = "$top_build/shard/mfib_shard_slow.lib", typical = "$top_build/shard/mfib_shard_typical.lib", fast = "$top_build/shard/mfib_shard_fast.lib" }
 
 # Pin order table, written from the final database by make handoff-pins

@@ -2,8 +2,8 @@
 include = ["signoff/mfib_shard.limits.toml", "signoff/mfib_shard.settings.toml",
            "signoff/mfib_shard_kit.except.toml"]
 
-# The ECO starts from the routed base build, so its netlist is proved
-# against the base build's synthesis.
+# The ECO starts from the frozen shard, the timing ECO on the routed base
+# build, so its netlist is proved against the base build's synthesis.
 [files]
 synth = "build/flow/mfib_shard/results/asap7/mfib_shard/base/1_2_yosys.v"
 odb = "build/flow/mfib_shard/results/asap7/mfib_shard/kit/6_final.odb"
@@ -30,7 +30,7 @@ rcx = "build/kit_update/asap7/rcx_patterns.rules"
 
 # The excepted cells are in the included list, written by the ECO
 [frozen]
-start = "build/flow/mfib_shard/results/asap7/mfib_shard/base/6_final.odb"
+start = "build/flow/mfib_shard/results/asap7/mfib_shard/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = """the kit update bans the cells that these replace or resize: the \
 smallest drives of BUF, INV, NAND2 and NOR2 take the next allowed drive in \
