@@ -38,6 +38,15 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# Fanout in the flow
+# Each queue entry's lane select drives its 94 word bits, and one driver
+# of such a net (75 loads spread over the queue) gave 121 ps of wire delay
+# and a 365 ps slew at its far load, 75 ps short of setup at SS (run
+# release1). The repair builds a tree for every net of more loads.
+if {$sdc_mode eq "flow"} {
+    set_max_fanout 24 [current_design]
+}
+
 # Boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
