@@ -51,3 +51,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(SHARD_DIR)/global_route_pre.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 15
+# The ECO's route starts from the guides, not from the routed wires. Routing
+# only its 8 changed nets stopped with DRT-1231 on an unchanged pin, and the
+# route after it left 179 spacing markers between clock nets and the rails
+# through 64 passes (run release1).
+export ECO_ROUTE_ALL = 1
