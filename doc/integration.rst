@@ -13,6 +13,12 @@ clocks, IR drop, LVS and own checks pass, and its sign-off stays open only
 on the drc markers that the command reports inside the shards (see Release
 1.0). The top-level figures below are that run's unless another is named.
 
+These builds, and every figure below, come from the RTL before the credit
+rule was changed to use the eighth queue entry (design review D7). The
+ports, pin order, outline, clocking and power plan are unchanged by it. The
+present RTL is being built again from a clean checkout (run release1), and
+its views take the place of these once that build is signed off.
+
 Pins
 ----
 
@@ -202,8 +208,11 @@ Hand-off views
 
 ``make handoff`` writes one set of views for each of four builds into
 ``build/handoff/<variant>/<level>/``. It runs no flow and reads the final
-databases that ``make shard-final``, ``make top-eco``, ``make shard-kit-eco``
+databases that ``make shard-eco``, ``make top-eco``, ``make shard-kit-eco``
 and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
+The frozen shard is the variant ``eco`` of the present flow. The views of
+the builds below were written when the frozen shard was the routed variant
+``base``, which needed no ECO then.
 
 ===================== ============ ======= ================================
 Target                Level        Variant Build

@@ -8,6 +8,12 @@ layouts. This document lists what the release contains, where its figures
 come from and what is still open. Release 1.0 is not yet made: the items
 under Open items keep it back.
 
+The RTL was changed after the builds below, so that every shard queue uses
+its eighth entry (design review D7). The builds and figures in this document
+are of the RTL before the change. Both levels are being built again from a
+clean checkout by ``make signoff`` (run release1), and that build will take
+their place.
+
 Contents
 --------
 
@@ -84,6 +90,9 @@ in ``signoff/pending``.
   --release`` cannot pass at either top.
 - No clean checkout has run ``make signoff`` through all four builds (see
   Sign-off above).
-- A shard queue's eighth entry is never used (design review D7). The credit
-  rule is in the top's request crossbar, and changing it needs a new top
-  from synthesis.
+- The present RTL, which uses every shard queue's eighth entry (design
+  review D7), has no signed-off build yet. Run release1 builds it from a
+  clean checkout. Its routed shard missed setup at SS by 15 ps, and the
+  shard's timing ECO, whose route detoured a net of 75 loads, by 75 ps, so
+  the shard flow now limits fanout and the frozen shard is the ECO variant
+  (see the record of run release1).

@@ -48,6 +48,12 @@ top_kit1         top       0c3196f  kit ECO    -14.9    -93.5    -40.9 0        
 top_kit2         top       ce0ca7a  kit ECO    +1.81    0        -2.4  n/a      0 / round 2; 4 slew pins, 1 clock pin left
 top_kit3         top       66264e6  kit ECO    +5.71    0        +3.2  n/a      0 / round 3, incremental route; 1 slew pin left
 top_kit4         top       66264e6  kit ECO    +4.61    0        +5.1  n/a      0 / 8,623, kit top, signoff OPEN (drc tool row)
+release1         shard     50515e6  GDS        -15.3    n/a      n/a   0        0 / RTL of D7; 19 lane-input endpoints miss in sign-off
+release1         shard     24660e6  ECO        -74.7    -1,908   n/a   n/a      n/a / pin swaps; a 75-load net rerouted, flow report
+release1         shard     76f8119  GDS        +18.0    0        -2.7  0        0 / 3,131; fanout limit 24, flow report
+release1         shard     76f8119  ECO        +18.1    0        n/a   n/a      179 / stuck after DRT-1231, flow report
+release1         shard     8947d04  ECO        +13.1    0        +5.0  n/a      0 / 3,010, frozen shard, sign-off passes but the pin table
+release1         top       8947d04  global rt  +0.01    0        -53.9 0        n/a / new shard views, flow estimate
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4). Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

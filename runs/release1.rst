@@ -1,0 +1,136 @@
+release1: both levels from a clean checkout
+============================================
+
+release1 is ``make signoff NUM_CORES=10 TOP_NUM_CORES=10`` in a clean clone
+of the repository with an empty build folder, the first build of the RTL
+that uses every shard queue's eighth entry (design review D7) and the first
+of the present scripts at both levels. It was stopped twice when the shard
+missed, and started again after each fix from the stages that make kept.
+The clone followed the fixes by ``git pull``; only the files named in each
+fix changed under it.
+
+Shard, first route (commit 50515e6)
+-----------------------------------
+
+The routed shard missed setup in the flow's own report and in sign-off::
+
+    finish report_worst_slack: worst slack max -10.03 (tns -108.53)
+    FAIL  slack  setup/func/SS: -0.015274 ns (at least 0), lane_valid[0] to
+          u_queue/g_entry[3].word[20]$_DFF_P_/D; 19 of 6086 endpoints miss
+
+Every failing path runs from a lane valid input through the enqueue order
+logic into one queue entry's word mux. Each entry's lane select drives the
+entry's 94 word bits, and here one BUFx24 drove 75 of them, spread over the
+queue. Its far loads took 150 ps in an AO32x1 against about 40 ps near the
+driver. The RTL change of D7 touches only the entry's clock-gate window,
+not this path, so the structure was the same in run shard_route2, whose
+placement happened to keep the loads closer (+27.5 ps).
+
+The scripted timing ECO on the routed shard (``make shard-eco``, variant
+eco) was made the frozen shard, so that the last misses of a routed shard
+are repaired on its own extraction (commit 24660e6). Its repair swapped
+pins on 10 cells and buffered 4 slew nets, which took its own figure from
+-12.5 to +6.1 ps. The incremental route of the changed nets then rerouted
+the 75-load net around the existing wires, and the flow's final report
+read -74.7 ps::
+
+    u_queue/place3977/Y (BUFx24_ASAP7_75t_SL)  fanout 75, 78.6 fF
+    u_queue/_09683_/A3 (AO32x1_ASAP7_75t_L)    slew 364.8 ps, wire 121.6 ps
+    slack (VIOLATED) -74.67
+
+Shard, second route (commit 76f8119)
+------------------------------------
+
+The cause is the fanout, so the shard's flow constraints now limit it to 24
+loads (in the flow's mode only; sign-off's modes carry no fanout limit).
+Placement's repair found 94 fanout violations and built a tree for each.
+The routed shard met setup in the flow's report by +18.0 ps (TNS 0), with
+3,131 um2 of standard cells against 3,028 in run shard_route2. Its worst
+hold in the flow's report was -2.7 ps.
+
+The ECO on it added 3 slew buffers and 1 hold buffer (hold from 1.9 to
+5.4 ps at its 5 ps margin) and routed the 8 changed nets. That route
+stopped with DRT-1231 on an unchanged pin (``u_access/_1662_/A``), removed
+the wires of its three nets and started again, and then left 179 markers
+through 64 passes, every one a spacing marker between a clock net of the
+tree's double-spacing rule and a rail on M1 or M2. The shard's ECO now
+routes the whole shard again from its guides (``ECO_ROUTE_ALL = 1``), as
+the top's first round does.
+
+Shard ECO from the guides (commit 8947d04)
+------------------------------------------
+
+With every wire removed, the ECO's route converged to no marker, and the
+flow's final report read +13.1 ps. A sign-off run of this frozen shard from
+the clone (``signoff run signoff/mfib_shard.toml -j 3``, outside make
+signoff) passed every design check. It failed only ``rebuilt``, since the
+pin table had not been written yet in that run (written afterwards from the
+same database, it equals ``doc/pins/mfib_shard.csv``), and ``record``, whose
+figures in runs/signoff.csv are those of run shard_route2 (make signoff
+renews them with ``--record``).
+
+===================== ============== ==================
+Figure                shard_route2   release1 shard
+===================== ============== ==================
+worst setup, SS       +27.5 ps       +13.1 ps
+hold, FF              +6.0 ps        +5.0 ps
+worst slew, SS        249.2 ps       265 ps
+clock-pin slew, TT    32.8 ps        52.4 ps
+port-register skew    15.7 ps        21.3 ps
+IR drop, VDD / VSS    0.20 / 0.30%   0.25 / 0.34%
+cell area             3,028 um2      3,010 um2
+power (workload, TT)  57.5 mW        57.4 mW
+synthesized cells     16,872         16,530
+mutants (all, ctrl)   not run        93.3%, 85%
+===================== ============== ==================
+
+The shard bench's mutant survivors are all in the queue's clock-gate
+enables (``lane_valid != 0`` stuck at 1 in two entries, ``distance < 4``
+stuck at 1, bit 0 of ``8 - occupancy`` stuck at 1) and one clock-gate input
+inverted. The enable mutants let a free entry, or the entry that moves to
+the head register at the same edge, load zeros, which no read uses.
+Figures on paths through the SRAMs are estimates, since the SRAM has only a
+typical view.
+
+Kit shard (commit 8947d04)
+--------------------------
+
+``make shard-kit-eco NUM_CORES=4``, run from the clone beside the top's
+stages, replaced 4,985 cells by the next drive and 92 four-input AOI and
+OAI cells, which took the ECO's own figure under the raised capacitance
+from -11.1 ps to +21.9 ps, and routed the shard again from its guides. A
+sign-off run from the clone (``signoff run signoff/mfib_shard_kit.toml -j
+3``, outside make signoff) passed every check but ``rebuilt`` (no kit pin
+table yet) and ``record`` (the recorded figures are shard_kit2's), and
+``make check-banned`` found 0 banned cells in the kit shard and failed on
+the frozen one. The ECO wrote a new except list,
+``signoff/mfib_shard_kit.except.toml``.
+
+===================== ============== ==================
+Figure                shard_kit2     release1 kit shard
+===================== ============== ==================
+worst setup, SS       +9.9 ps        +17.9 ps
+hold, FF              +4.6 ps        +4.5 ps
+worst slew, SS        262.6 ps       265.6 ps
+clock-pin slew, TT    34.8 ps        51.9 ps
+IR drop, VDD / VSS    0.20 / 0.31%   0.26 / 0.37%
+cell area             3,098 um2      3,089 um2
+power                 57.9 mW        57.8 mW
+cells added           78             97
+cells resized, moved  n/a            5,077, 2,817
+nets routed again     7,366          14,242 (all)
+===================== ============== ==================
+
+Top (commit 8947d04)
+--------------------
+
+The top's views were written from the frozen shard above, and the top was
+built from synthesis on them. After the tree and its repair the flow read
+-6.6 ps of setup (TNS -82 ps) and -74.3 ps of hold, as run top_cts6 did
+(-5.1 and -72.6 ps). The global route had no overflow after two extra
+iterations, and its repair left +0.01 ps of setup and -53.9 ps of hold on
+the estimate, which the ECO rounds repair as in run top_eco1. The detailed
+route left 2 markers after its 6 passes (38.6 minutes, 31.9 GB on 10
+threads). The part after it stopped once with DRT-1231 on a scan-enable pin
+of a result store (``u_store7/entry_data[68]$_DFF_P_/SE``), removed the
+wires of its five nets and went on.

@@ -10,7 +10,20 @@ over eight placements of the partition `mfib_shard`.
 
 ![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/top_eco4/routing.png)
 
-**Status.** The shard partition gives SIGNOFF PASS as frozen (run
+**Status.** The RTL now uses the eighth entry of every shard queue
+(design review D7), so both levels are being built again, from a clean
+checkout, by `make signoff` (run release1, see `runs/release1.rst`). So far
+the new frozen shard, the timing ECO on its routed database, passes every
+design check of `signoff run` (+13.1 ps setup at SS, +5.0 ps hold at FF,
+0.25% and 0.34% IR drop), so does its kit-update ECO (+17.9 ps setup,
++4.5 ps hold, no banned cell), both but for the pin-table and recorded-figure
+checks that only make signoff's own order fills, and the top has been
+routed globally with no overflow and is in its detailed route. The top's
+ECO rounds and kit rounds are the next work. Every other build and figure named below is of
+the RTL before the change. The ports, pins, outlines, floorplans and power
+plan are the same in both.
+
+The shard partition gives SIGNOFF PASS as frozen (run
 shard_route2) and after the kit update by ECO (run shard_kit2). The frozen
 top is four rounds of scripted timing ECO on the routed top of run
 top_route6 and a last stage of Vt swaps on its routed database (runs
@@ -33,12 +46,15 @@ Each figure names its run and the commit of the scripts that made it. The
 frozen build is the layout before the kit update, and the kit build is its
 ECO under the update.
 
+The first four rows are of the present RTL as well, with the bench
+passing on it at 5596f62 (`signoff run --only lock,design,bench,coverage,mutants`).
+
 | Target | Specification | Frozen build | Kit build |
 |---|---|---|---|
-| Uniform lookups per cycle | at least 3.99 | 3.9995 (bench `workload`, 7784f38) | same RTL |
-| Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38) | same RTL |
-| Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38) | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
+| Uniform lookups per cycle | at least 3.99 | 3.9995 (bench `workload`, 7784f38); 4.0000 on the present RTL (5596f62) | same RTL |
+| Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38); 1.000 on the present RTL, with a queue at eight entries (5596f62) | same RTL |
+| Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38); the same at 5596f62 | same RTL |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f); 96.7%, 90% on the present RTL (5596f62) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583 and at 06e76b5) | SIGNOFF PASS (shard_kit2, 3956fc9; again with its pin table at 0c3196f; with `--release` at 6515583 and at 06e76b5) |
 | Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
@@ -80,7 +96,8 @@ view and are estimates.
   (`u_port1/g_entry[0].stored[12]` in every round), and its clock on the
   extraction lay 7.4 ps from that of the register picked with it. The kit
   build's second round reads the SDC again after the extraction
-  (`ECO_PORT_BUDGETS_EXTRACTED`); the frozen rounds rebuild as they ran.
+  (`ECO_PORT_BUDGETS_EXTRACTED`), and the frozen top's rounds now do so in
+  every round, which the release build is the first to use.
 - The frozen top's ECO rounds and the kit top's second round route the
   whole top again from their guides (28 to 39 minutes on 12 threads),
   because routing only the changed nets stopped with DRT-1231 on pins of
@@ -90,7 +107,11 @@ view and are estimates.
   repaired. The kit top's third and fourth rounds route only their changed
   nets and keep every other wire (`ECO_ROUTE_ALL = 0`); they met no
   DRT-1231 and kept the repair's figures within 2 ps (runs top_kit3,
-  top_kit4). The frozen rounds rebuild as they ran.
+  top_kit4). The frozen top's later rounds now route the same way.
+- The present flow does not rebuild the layouts named here: the top's
+  views, its global-route preparation and its ECO rounds have changed since
+  run top_route6, and the release build from a clean checkout is the first
+  build of the present scripts at both levels.
 - The top's drc check reads the SRAMs inside the shards' GDS as empty
   cells, not as black boxes drawn from their LEF as in the shard's own run,
   so every via of the shard grid that lands on an SRAM counts as an M4
@@ -109,16 +130,15 @@ view and are estimates.
 - Seeds whose low four bits are 1 or 2 rotate the key too little to spread
   keys that collide under another seed (12 colliding keys reached only 4 and
   9 buckets in the bench's model, against 11 or 12 from 3 upward).
-- The credit rule keeps a shard queue at seven entries at most, so its
-  eighth entry is never used (design review D7); the rule is in the top's
-  request crossbar, and changing it needs a new top from synthesis.
 - The decoder's outcome for a syndrome above 110 with odd parity needs three
   bit errors, which the two flips of a write cannot inject, so no bench run
   reaches it.
-- Mutant survivors of the last run (29 of 30 and 19 of 20 caught):
-  `occupancy[0]` stuck at 1 in the queue's refill test and `distance < 4`
-  stuck at 1 in its gate window. Both change no output, by reasoning, not by
-  proof.
+- Mutant survivors on the present RTL (29 of 30 and 18 of 20 caught, at
+  5596f62): `occupancy[0]` stuck at 1 in the queue's refill test, and
+  `distance < 4` stuck at 1 in its gate window, drawn in two entries. Both
+  change no output, by reasoning, not by proof: the first leaves every
+  compare against 1 as it was, and the second only lets free entries beyond
+  the next four load zeros, which no read uses.
 - The RTL assertions start at the first reset through a flag with an initial
   value, which only simulation uses.
 
@@ -136,10 +156,10 @@ check of the placed shard. Other targets:
 | `make bench` | bench of the top on the RTL, in sign-off |
 | `make cases` | bench vectors from the reference model (`model/gen_cases.py`) |
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
-| `make shard-place`, `make shard-final` | the shard through placement, or to GDS |
+| `make shard-place`, `make shard-final`, `make shard-eco` | the shard through placement, or to GDS, or its timing ECO on the routed database (variant `eco`, the frozen shard) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
-| `make top-eco` | four rounds of timing ECO on the routed top (variants eco to eco4, the last the frozen top), each routed from its guides, with SLVT drivers for slow register clock pins and, on the last, Vt swaps for the last setup and slew misses on the routed database |
-| `make signoff` | both levels to GDS, the top's ECO, the kit-update ECO at both levels, `signoff run` on all four builds, then the project's own checks on the frozen and the kit builds |
+| `make top-eco` | four rounds of timing ECO on the routed top (variants eco to eco4, the last the frozen top), the first routed from its guides and the later ones only on their changed nets, with SLVT drivers for slow register clock pins and, on the last, Vt swaps for the last setup and slew misses on the routed database; a stopped run starts again at the round it left |
+| `make signoff` | both levels to GDS and their timing ECOs, the kit-update ECO at both levels, `signoff run` on all four builds, then the project's own checks on the frozen and the kit builds |
 | `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then three timing rounds on its own extraction, `kit2` to `kit4`, the last the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit4` one later round, and `make top-kit-except` writes the kit top's except list |
 | `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
 | `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit4` for the ECO) |
