@@ -144,8 +144,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (14 min on
-6 cores, beside a drc run, at 06e76b5): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (15 min on
+5 cores, beside the top's detailed route, at 2e003d3): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
