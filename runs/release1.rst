@@ -133,4 +133,37 @@ the estimate, which the ECO rounds repair as in run top_eco1. The detailed
 route left 2 markers after its 6 passes (38.6 minutes, 31.9 GB on 10
 threads). The part after it stopped once with DRT-1231 on a scan-enable pin
 of a result store (``u_store7/entry_data[68]$_DFF_P_/SE``), removed the
-wires of its five nets and went on.
+wires of its five nets and went on, and left no marker after pass 8. The
+flow's final report read -23.9 ps of setup (TNS -536 ps) and 432 hold
+violations, against -37.4 ps (TNS -2,290 ps) for run top_route6.
+
+``signoff run signoff/mfib.toml -D top_variant=base --only
+slack,electrical,clocks`` on this routed top, from the clone:
+
+======================== ============== ==================
+Figure                   top_route6     release1 top base
+======================== ============== ==================
+worst setup, SS          -37.4 ps       -23.9 ps (56 endpoints)
+worst hold, SS           n/a            -47.8 ps (14 endpoints)
+worst hold, FF           -41.5 ps       -73.8 ps (196 endpoints)
+slew pins over, SS       109            152 (worst 633 ps, a lane into u_shard0)
+port-register skew, SS   n/a            50.5 ps (19 of 681 over 45 ps)
+standard cells           n/a            64,608, 8,543 um2
+======================== ============== ==================
+
+These are the misses that the top's scripted ECO rounds (``make top-eco``)
+repair, as they did for run top_route6. The first round had started when
+the run was stopped at the end of the working session, so it left no
+stamp and starts again at the next ``make signoff`` in the same clone
+(``/var/cache/rel/mfib``). The kit rounds, the sign-off runs, the own checks
+and the hand-off views are not yet made.
+
+Not run or not checked
+----------------------
+
+The sign-off runs of the shard builds above were made outside make signoff,
+without ``--record``, so runs/signoff.csv still holds the shard figures of
+runs shard_route2 and shard_kit2. The kit shard's pin table was not
+written. No top sign-off run beyond the three checks above was made, and
+the top's drc, LVS, IR, own checks and flat timing are not yet known for
+this build.

@@ -17,9 +17,11 @@ the new frozen shard, the timing ECO on its routed database, passes every
 design check of `signoff run` (+13.1 ps setup at SS, +5.0 ps hold at FF,
 0.25% and 0.34% IR drop), so does its kit-update ECO (+17.9 ps setup,
 +4.5 ps hold, no banned cell), both but for the pin-table and recorded-figure
-checks that only make signoff's own order fills, and the top has been
-routed globally with no overflow and is in its detailed route. The top's
-ECO rounds and kit rounds are the next work. Every other build and figure named below is of
+checks that only make signoff's own order fills. The top has been routed
+with no marker, and before its ECO rounds sign-off reads -23.9 ps of setup
+at SS, -73.8 ps of hold at FF, 152 slew pins and 50.5 ps of port skew, the
+classes that the ECO rounds repaired on the earlier top. The top's ECO
+rounds and kit rounds are the next work. Every other build and figure named below is of
 the RTL before the change. The ports, pins, outlines, floorplans and power
 plan are the same in both.
 
