@@ -31,28 +31,58 @@ bench:
 # the frozen top. The sign-off command judges all four builds, and the
 # project's own checks run on the frozen and on the kit build. Every step runs
 # even after a failure, and the target fails if any of them did.
+# With make -j3 signoff, a level's sign-off runs beside the builds that do not
+# need it (SIGNOFF_JOBS cores each), and SIGNOFF_FLAGS=--release applies the
+# release bars in the same runs.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing check-clocks check-slvt check-ir-sum
 KIT_CHECKS = CHECK_BUILD=$(abspath build/own_sta_kit) SIM_BUILD=$(abspath build/own_sim_kit) \
 	CHECK_SHARD_VARIANT=kit CHECK_TOP_VARIANT=$(TOP_KIT) CHECK_TOP_VIEWS=$(abspath build/flow_top/shard_kit) \
 	CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard_kit) CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_kit)
 
-.PHONY: own-checks own-checks-kit
+.PHONY: own-checks own-checks-kit signoff-levels signoff-mfib_shard signoff-mfib signoff-mfib_shard_kit \
+	signoff-mfib_kit built-top built-shard-kit built-top-kit
 signoff:
-	$(MAKE) shard-eco
-	$(MAKE) top-eco
-	$(MAKE) shard-kit-eco
-	$(MAKE) top-kit-eco
-	$(MAKE) handoff-pins
+	$(MAKE) -j1 shard-eco
 	status=0; \
-	signoff run signoff/mfib_shard.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard --record || status=1; \
-	signoff run signoff/mfib.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib --record || status=1; \
-	signoff run signoff/mfib_shard_kit.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_shard_kit --record || status=1; \
-	signoff run signoff/mfib_kit.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mfib_kit --record || status=1; \
+	$(MAKE) -k signoff-levels || status=1; \
 	$(MAKE) -k own-checks CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard) \
 		CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib) || status=1; \
 	$(MAKE) -k own-checks-kit || status=1; \
 	exit $$status
+
+# The builds run one at a time inside, so -j only sets them beside each other.
+# The top reads the frozen shard's views and the kit top both kit views.
+signoff-levels: signoff-mfib_shard signoff-mfib signoff-mfib_shard_kit signoff-mfib_kit
+
+built-top:
+	$(MAKE) -j1 top-eco
+
+built-shard-kit:
+	$(MAKE) -j1 shard-kit-eco
+
+built-top-kit: built-top built-shard-kit
+	$(MAKE) -j1 top-kit-eco
+
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) --record $(SIGNOFF_FLAGS)
+
+signoff-mfib_shard:
+	$(MAKE) -j1 handoff-pins-shard
+	$(call signoff_run,mfib_shard)
+
+signoff-mfib: built-top
+	$(MAKE) -j1 handoff-pins-top
+	$(call signoff_run,mfib)
+
+signoff-mfib_shard_kit: built-shard-kit
+	$(MAKE) -j1 handoff-pins-shard-kit
+	$(call signoff_run,mfib_shard_kit)
+
+signoff-mfib_kit: built-top-kit
+	$(MAKE) -j1 handoff-pins-top-kit
+	$(call signoff_run,mfib_kit)
 
 own-checks-kit:
 	status=0; \

@@ -20,7 +20,8 @@ HANDOFF_TOP_KIT ?= $(TOP_KIT)
 # One level and variant in a make of its own
 handoff_make = $(MAKE) --no-print-directory HANDOFF_LEVEL=$(1) HANDOFF_BUILD=$(2) HANDOFF_VARIANT=$(3)
 
-.PHONY: handoff handoff-shard handoff-top handoff-shard-kit handoff-top-kit handoff-pins doc-pins
+.PHONY: handoff handoff-shard handoff-top handoff-shard-kit handoff-top-kit handoff-pins doc-pins \
+	handoff-pins-shard handoff-pins-top handoff-pins-shard-kit handoff-pins-top-kit
 
 handoff: handoff-shard handoff-top handoff-shard-kit handoff-top-kit
 
@@ -41,10 +42,18 @@ handoff-top-kit:
 # with the committed ones, and doc-pins commits those of the frozen builds.
 # The kit builds keep the frozen pins, so both builds of a level share one
 # committed table.
-handoff-pins:
+handoff-pins: handoff-pins-shard handoff-pins-top handoff-pins-shard-kit handoff-pins-top-kit
+
+handoff-pins-shard:
 	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_FROZEN)) handoff-level-pins
+
+handoff-pins-top:
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_FROZEN)) handoff-level-pins
+
+handoff-pins-shard-kit:
 	$(call handoff_make,mfib_shard,$(HANDOFF_SHARD_BUILD),$(HANDOFF_SHARD_KIT)) handoff-level-pins
+
+handoff-pins-top-kit:
 	$(call handoff_make,mfib,$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_KIT)) handoff-level-pins
 
 doc-pins: handoff-pins
