@@ -32,18 +32,18 @@ bench:
 # project's own checks run on the frozen and on the kit build. Every step runs
 # even after a failure, and the target fails if any of them did.
 # With make -j3 signoff, a level's sign-off runs beside the builds that do not
-# need it (SIGNOFF_JOBS cores each), and SIGNOFF_FLAGS=--release applies the
-# release bars in the same runs.
+# need it (SIGNOFF_JOBS cores each). make signoff-release then applies the
+# release bars to the same four builds, in runs of their own, since a release
+# run compares its figures with the record that make signoff wrote.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
-SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-scan-shard check-scan-top check-xstate check-flat-timing check-clocks check-slvt check-ir-sum
 KIT_CHECKS = CHECK_BUILD=$(abspath build/own_sta_kit) SIM_BUILD=$(abspath build/own_sim_kit) \
 	CHECK_SHARD_VARIANT=kit CHECK_TOP_VARIANT=$(TOP_KIT) CHECK_TOP_VIEWS=$(abspath build/flow_top/shard_kit) \
 	CHECK_SHARD_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_shard_kit) CHECK_TOP_SIGNOFF=$(abspath $(SIGNOFF_OUT)/mfib_kit)
 
 .PHONY: own-checks own-checks-kit signoff-levels signoff-mfib_shard signoff-mfib signoff-mfib_shard_kit \
-	signoff-mfib_kit built-top built-shard-kit built-top-kit
+	signoff-mfib_kit built-top built-shard-kit built-top-kit signoff-release
 signoff:
 	$(MAKE) -j1 shard-eco
 	status=0; \
@@ -66,7 +66,7 @@ built-shard-kit:
 built-top-kit: built-top built-shard-kit
 	$(MAKE) -j1 top-kit-eco
 
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) --record $(SIGNOFF_FLAGS)
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) --record
 
 signoff-mfib_shard:
 	$(MAKE) -j1 handoff-pins-shard
@@ -83,6 +83,13 @@ signoff-mfib_shard_kit: built-shard-kit
 signoff-mfib_kit: built-top-kit
 	$(MAKE) -j1 handoff-pins-top-kit
 	$(call signoff_run,mfib_kit)
+
+signoff-release:
+	status=0; \
+	for config in mfib_shard mfib mfib_shard_kit mfib_kit; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release/$$config --release || status=1; \
+	done; \
+	exit $$status
 
 own-checks-kit:
 	status=0; \
