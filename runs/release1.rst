@@ -158,12 +158,33 @@ stamp and starts again at the next ``make signoff`` in the same clone
 (``/var/cache/rel/mfib``). The kit rounds, the sign-off runs, the own checks
 and the hand-off views are not yet made.
 
+Shard sign-off (commit b78ba9d)
+-------------------------------
+
+``make signoff-mfib_shard signoff-mfib_shard_kit SIGNOFF_JOBS=4``, the
+shard half of ``make signoff``, wrote both shards' pin tables and ran
+``signoff run --record`` on the frozen and the kit shard, beside the top's
+first ECO round::
+
+    SIGNOFF PASS mfib_shard: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS mfib_shard_kit: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The figures are those of the two runs outside make signoff above, and
+runs/signoff.csv now holds them. Both pin tables equal
+``doc/pins/mfib_shard.csv`` (``rebuilt`` passes). Mutants caught are 93.3%
+of all and 85% of control at both shards, with the survivors listed above.
+The lock check had nothing to compare in the clone, whose parent folder
+holds no locked limits. With them placed beside the clone, ``signoff run
+--release`` then ran on both shards, as ``make signoff-release`` does::
+
+    SIGNOFF PASS mfib_shard: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mfib_shard_kit: 31 passed; not applicable: antenna, levels, faults
+
+Both shards of the new RTL are signed off, with the release bars.
+
 Not run or not checked
 ----------------------
 
-The sign-off runs of the shard builds above were made outside make signoff,
-without ``--record``, so runs/signoff.csv still holds the shard figures of
-runs shard_route2 and shard_kit2. The kit shard's pin table was not
-written. No top sign-off run beyond the three checks above was made, and
+No top sign-off run beyond the three checks above was made, and
 the top's drc, LVS, IR, own checks and flat timing are not yet known for
 this build.
