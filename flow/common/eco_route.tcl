@@ -39,7 +39,42 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 
 source [file join [file dirname [info script]] route_part.tcl]
-route_part eco_finish.tcl -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+route_part eco_finish.tcl -output_drc $drc_report -verbose 1
+
+# Markers left on kept wires
+# A route that keeps the unchanged nets' wires can end with markers between
+# those wires and the new ones that no later pass removes: the top's second
+# round in run release1 kept 167 (shorts and cut spacing on M2 to V6, most
+# with a new buffer's net) from its third pass to its 64th. The wires of
+# every net named in a marker are removed and the route runs again, up to
+# three times.
+for {set ripup 1} {$ripup <= 3} {incr ripup} {
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set markers [regexp -all {violation type:} $text]
+    if {!$markers} {
+        break
+    }
+    set removed 0
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "ECO: $markers markers after the route, wires of $removed nets in them removed (rip-up $ripup)"
+    if {!$removed} {
+        break
+    }
+    route_part eco_finish.tcl -output_drc $drc_report -verbose 1
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
