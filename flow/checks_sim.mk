@@ -6,11 +6,11 @@ SIM_BUILD ?= $(SIM_ROOT)/build/own_sim
 SIM_JOBS ?= 4
 PYTHON ?= python3
 
-# Builds: the frozen shard is the variant eco and the frozen top the variant eco4
-# (their timing ECOs); the kit update's builds are the variant kit of the shard
-# and the top's last kit round (TOP_KIT).
+# Builds: the frozen shard is the variant eco and the frozen top the top's
+# last timing ECO round (TOP_FROZEN); the kit update's builds are the variant
+# kit of the shard and the top's last kit round (TOP_KIT).
 CHECK_SHARD_VARIANT ?= $(SHARD_FROZEN)
-CHECK_TOP_VARIANT ?= eco4
+CHECK_TOP_VARIANT ?= $(TOP_FROZEN)
 SHARD_NETLIST ?= $(SIM_ROOT)/build/flow/mfib_shard/results/asap7/mfib_shard/$(CHECK_SHARD_VARIANT)/6_final.v
 TOP_NETLIST ?= $(SIM_ROOT)/build/flow_top/results/asap7/mfib/$(CHECK_TOP_VARIANT)/6_final.v
 TOP_PLACE_ODB ?= $(SIM_ROOT)/build/flow_top/results/asap7/mfib/base/3_place.odb

@@ -9,11 +9,12 @@ HANDOFF_THREADS ?= 1
 
 # Builds
 # The frozen shard is the variant eco, which the shard's timing ECO writes
-# from its routed base variant, and the frozen top the variant eco4, which
-# the top's four rounds of timing ECO write from its routed base variant. The kit update's ECO build is the variant kit of the shard and
-# the top's last kit round (TOP_KIT in top.mk).
+# from its routed base variant, and the frozen top the last of the top's
+# rounds of timing ECO on its routed base variant (TOP_FROZEN in top.mk). The
+# kit update's ECO build is the variant kit of the shard and the top's last
+# kit round (TOP_KIT in top.mk).
 HANDOFF_SHARD_FROZEN ?= $(SHARD_FROZEN)
-HANDOFF_TOP_FROZEN ?= eco4
+HANDOFF_TOP_FROZEN ?= $(TOP_FROZEN)
 HANDOFF_SHARD_KIT ?= kit
 HANDOFF_TOP_KIT ?= $(TOP_KIT)
 

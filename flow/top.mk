@@ -152,10 +152,18 @@ top-routed: top-route
 # repair leaves (ECO_SLEW_PINS). eco_clock_vt.tcl gives the drivers of slow
 # register clock pins the SLVT flavour, and on the last round eco_data_vt.tcl
 # does the same for slow data pins and for the slowest cells of paths within
-# the setup margin, which keeps the routing that sign-off reads. eco4 is the
-# frozen top. The flow copies 6_final.sdc from the route stage, which an ECO
-# variant lacks, so the recipe copies the ECO's own.
-TOP_FROZEN = eco4
+# the setup margin, which keeps the routing that sign-off reads. In run
+# release1 the fourth round left one pin over the slew limit, at the end of a
+# new net that the estimate put at 15.6 fF and the route at 55.7 fF, and 17
+# port registers more than 45 ps after the mean clock arrival. The fifth
+# round, eco5, repairs the slew on the fourth's extraction, and before its
+# repair and again after its route gives the clock buffers of port registers
+# later than the mean by over TOP_PORT_SKEW_PS the SLVT flavour
+# (eco_port_skew.tcl). eco5 is the frozen top. The flow copies 6_final.sdc
+# from the route stage, which an ECO variant lacks, so the recipe copies the
+# ECO's own.
+TOP_FROZEN = eco5
+TOP_PORT_SKEW_PS = 38
 top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
 top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
 	ECO_ESTIMATE_NEW_NETS=1 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
@@ -199,8 +207,17 @@ $(call top_round_done,eco4): $(call top_round_done,eco3)
 	cp $(call top_variant_results,eco4)/6_1_fill.sdc $(call top_variant_results,eco4)/6_final.sdc
 	touch $@
 
+$(call top_round_done,eco5): $(call top_round_done,eco4)
+	$(call top_eco_round,eco5,eco4,$(TOP_ECO_LATER) ECO_SLEW_PINS=1 ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS))
+	$(ORFS_TOP) FLOW_VARIANT=eco5 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt \
+		ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS) run
+	$(ORFS_TOP) FLOW_VARIANT=eco5 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP) FLOW_VARIANT=eco5 do-6_report do-gds
+	cp $(call top_variant_results,eco5)/6_1_fill.sdc $(call top_variant_results,eco5)/6_final.sdc
+	touch $@
+
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco4,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco5,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder
@@ -220,6 +237,7 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE) $(TOP_KIT_BANNED)" \
 	ECO_ESTIMATE_NEW_NETS=1 \
+	ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS) \
 	KIT_BANNED_CELLS=$(KIT_UPDATE_OUT)/banned_cells.txt \
 	SET_RC_TCL=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE_OUT)/asap7/setRC.tcl \

@@ -46,4 +46,8 @@ foreach driver [dict values $drivers] {
     incr swapped [swap_to_slvt $inst eco_clock_vt.tcl]
 }
 puts "eco_clock_vt.tcl: $swapped clock drivers swapped to SLVT"
+
+if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
+    source [file join [file dirname [info script]] eco_port_skew.tcl]
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
