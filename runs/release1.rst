@@ -182,6 +182,62 @@ holds no locked limits. With them placed beside the clone, ``signoff run
 
 Both shards of the new RTL are signed off, with the release bars.
 
+Top ECO rounds (commits b78ba9d to 3c1acc6)
+-------------------------------------------
+
+``make top-eco`` ran its four rounds on the routed top, on 10 threads
+beside the shard sign-off runs above. Each round's repair closed on its own
+figures, which time its new nets on their placement estimate; the flow's
+final report then read the route's own extraction:
+
+====== ============================ ============ ========== ===================
+Round  Cells added, resized, moved  Own figure   Flow, SS   Route
+====== ============================ ============ ========== ===================
+eco    872, 45, 4                   +5.09 ps     -61.8 ps   every net, 0 markers
+eco2   130, 35, 1                   +5.08 ps     -4.55 ps   324 nets, 167 markers
+eco3   23, 11, 1                    +5.22 ps     -22.5 ps   63 nets, 0 markers
+eco4   7, 0, 0 (then 4 Vt swaps)    +5.31 ps     +5.48 ps   14 nets, 0 markers
+====== ============================ ============ ========== ===================
+
+The second round's route stopped once with DRT-1231 on a scan-enable pin
+of a result store (``u_store4/entry_slot[20]$_DFF_P_/SE``), removed the
+wires of that flop's five nets and started again, and then kept 167
+markers from its third pass to its 64th: shorts and cut spacing on M2 to
+V6, 89 of them with a net of a new buffer, beside wires that the route
+kept. The ECO route now removes the wires of every net named in a marker
+and routes again, up to three times (commit 3c1acc6). The third round's
+route, which read the second's layout, cleared all 167 without it.
+
+``make signoff-mfib`` then ran ``signoff run --record`` on the fourth
+round, the frozen top as the scripts then stood::
+
+    FAIL  electrical   slew/func/SS: 1 pins over; worst wire34292/A 0.7416 ns (at most 0.32)
+    FAIL  clocks       port_skew/func/SS/clk: 0.046163 ns (at most 0.045),
+          u_port2/beat_data[84]$_DFF_P_/CLK at 0.5825, mean 0.5364; 17 of 681 port registers over
+    SIGNOFF FAIL mfib (not signed off): 27 passed; failed: clocks, electrical; open: drc
+
+Setup (+5.48 ps at SS), hold (+3.8 ps), IR drop (1.40% on VDD, 1.20% on
+VSS), LVS, routing, the bench on the netlist, equivalence and mutants all
+passed. drc stays open on its M4.W.3 'tool:' row alone (11,806 markers,
+all inside the shards).
+
+The slew pin is the input of a buffer that the second round added, fed
+by one that the fourth added 37 um away in the west strip. The fourth
+round timed that net on its estimate (15.6 fF, 2.9 kOhm); routed beside
+the kept wires, it came to 55.7 fF and 9.5 kOhm. The port skew comes from
+19 port registers of pipes 1 and 2 behind one padding buffer of the tree
+(``clkpad_119``), 46.2 ps after the mean arrival of all registers, which
+is where sign-off's helper counts the port budgets from.
+
+A fifth round (eco5, commit 33495df) is now the frozen top. It repairs the
+slew on the fourth round's extraction, and both before its repair and
+after its route gives the clock buffers of port registers more than 38 ps
+after the mean the SLVT flavour, one buffer up the tree at a time
+(``eco_port_skew.tcl``, measured with sign-off's own arrival helper, which
+the SDC sources). On the fourth round's layout that swapped
+``clkpad_119`` and ``clkpad_120`` and read 36.5 ps. The kit rounds do the
+same.
+
 Not run or not checked
 ----------------------
 

@@ -55,6 +55,10 @@ proc exact_cell {name} {
     return [get_cells [string map {[ \\[ ] \\] * \\*} $name]]
 }
 
+proc exact_pin {name} {
+    return [get_pins [string map {[ \\[ ] \\] * \\*} $name]]
+}
+
 set margin $::env(ECO_SETUP_MARGIN)
 set listing $::env(REPORTS_DIR)/5_6_data_vt_setup.rpt
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin > $listing
@@ -71,7 +75,7 @@ foreach line [split [read $report] \n] {
         if {$cell eq $start} {
             set in_data 1
         } elseif {$in_data} {
-            lappend stages [list $delay $cell $master]
+            lappend stages [list $delay $cell $master $cell/$pin]
         }
     } elseif {[string match "*data arrival time*" $line] && $in_data} {
         set stages [lrange $stages 0 end-1]
@@ -80,11 +84,18 @@ foreach line [split [read $report] \n] {
         incr endpoints
         set shortfall [expr {$margin - $slack}]
         foreach stage [lsort -real -decreasing -index 0 $stages] {
-            lassign $stage delay cell master
+            lassign $stage delay cell master pin
             if {$shortfall <= 0} {
                 break
             }
             if {[string match *_SL $master] || [dict exists $drivers $cell]} {
+                continue
+            }
+            # The faster flavour costs the short paths through the cell up
+            # to a fifth of its delay (run release1: a setup pass's Vt swap
+            # left u_port0/beat_shards[28] 8.6 ps short of hold).
+            set hold [get_property [exact_pin $pin] slack_min]
+            if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN) + 0.2 * $delay} {
                 continue
             }
             dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
@@ -106,4 +117,115 @@ foreach inst [dict values $drivers] {
     incr swapped [swap_to_slvt $inst eco_data_vt.tcl]
 }
 puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
+
+# Hold misses by slower flavours
+# The ECO's last setup pass resizes without regard to hold, and a short path
+# that shares its cells with a long one can't take a buffer (run release1:
+# u_port0/beat_shards[28] at -8.6 ps of hold with 26.8 ps of setup). On each
+# path that misses hold, the data stages with the most setup slack to spare
+# take the next slower flavour (SLVT to LVT, LVT to RVT), each counted at a
+# fifth of its delay here, while the setup slack through the cell keeps
+# ECO_SETUP_MARGIN plus three fifths of that delay, about what the step
+# costs at SS.
+proc swap_slower {inst label} {
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $old -> base flavour]} {
+        return 0
+    }
+    set new "${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]"
+    # The RVT Liberty at SS lacks arcs of the XOR, XNOR and half-adder cells
+    # that the FF one has (STA-1111), which times them wrongly.
+    if {[string match *_R $new] && [regexp {^(XOR|XNOR|HA)} $new]} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL"} {
+        return 0
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $new]} {
+            return 0
+        }
+    }
+    $inst swapMaster $master
+    puts "$label: [$inst getName] $old -> $new"
+    return 1
+}
+
+# One pass only: in this session the setup slacks read after a swap are
+# stale (seven swaps read -1,346 ps here and +5.48 ps in a new session).
+set slower 0
+for {set pass 1} {$pass <= 1} {incr pass} {
+    set listing $::env(REPORTS_DIR)/5_6_data_vt_hold.rpt
+    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 > $listing
+    set report [open $listing]
+    set candidates {}
+    set misses 0
+    set stages {}
+    set in_data 0
+    foreach line [split [read $report] \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+            set stages {}
+            set in_data [string match "*(input port*" $line]
+        } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay cell pin master]} {
+            if {$cell eq $start} {
+                set in_data 1
+            } elseif {$in_data} {
+                lappend stages [list $delay $cell $master $cell/$pin]
+            }
+        } elseif {[string match "*data arrival time*" $line] && $in_data} {
+            set stages [lrange $stages 0 end-1]
+            set in_data 0
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            incr misses
+            lappend candidates [list $slack $stages]
+        }
+    }
+    close $report
+    if {!$misses} {
+        break
+    }
+    set swapped_now 0
+    set taken [dict create]
+    foreach candidate $candidates {
+        lassign $candidate slack stages
+        set shortfall [expr {-$slack}]
+        set spare {}
+        foreach stage $stages {
+            lassign $stage delay cell master pin
+            if {[dict exists $taken $cell] || ![regexp {_(SL|L)$} $master]} {
+                continue
+            }
+            set setup [get_property [exact_pin $pin] slack_max]
+            if {$setup eq "INF"} {
+                set setup 1e6
+            }
+            set room [expr {$setup - $::env(ECO_SETUP_MARGIN) - 0.6 * $delay}]
+            if {$room > 0} {
+                lappend spare [list $room $delay $cell]
+            }
+        }
+        foreach stage [lsort -real -decreasing -index 0 $spare] {
+            lassign $stage room delay cell
+            if {$shortfall <= 0} {
+                break
+            }
+            set inst [sta::sta_to_db_inst [exact_cell $cell]]
+            if {[swap_slower $inst eco_data_vt.tcl]} {
+                dict set taken $cell 1
+                incr swapped_now
+                set shortfall [expr {$shortfall - 0.2 * $delay}]
+            }
+        }
+        if {$shortfall > 0} {
+            puts [format "eco_data_vt.tcl: hold path with %.1f ps left %.1f ps short" $slack $shortfall]
+        }
+    }
+    puts "eco_data_vt.tcl: pass $pass, $misses endpoints short of hold, $swapped_now cells made slower"
+    incr slower $swapped_now
+    if {!$swapped_now} {
+        break
+    }
+}
+puts "eco_data_vt.tcl: $slower cells given a slower flavour for hold"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
