@@ -124,7 +124,8 @@ puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
 # u_port0/beat_shards[28] at -8.6 ps of hold with 26.8 ps of setup). On each
 # path that misses hold, the data stages with the most setup slack to spare
 # take the next slower flavour (SLVT to LVT, LVT to RVT), each counted at a
-# fifth of its delay here, while the setup slack through the cell keeps
+# fifth of its delay here, until the path keeps ECO_HOLD_MARGIN, while the
+# setup slack through the cell keeps
 # ECO_SETUP_MARGIN plus three fifths of that delay, about what the step
 # costs at SS.
 proc swap_slower {inst label} {
@@ -157,7 +158,8 @@ proc swap_slower {inst label} {
 set slower 0
 for {set pass 1} {$pass <= 1} {incr pass} {
     set listing $::env(REPORTS_DIR)/5_6_data_vt_hold.rpt
-    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 > $listing
+    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN) > $listing
     set report [open $listing]
     set candidates {}
     set misses 0
@@ -189,7 +191,7 @@ for {set pass 1} {$pass <= 1} {incr pass} {
     set taken [dict create]
     foreach candidate $candidates {
         lassign $candidate slack stages
-        set shortfall [expr {-$slack}]
+        set shortfall [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
         set spare {}
         foreach stage $stages {
             lassign $stage delay cell master pin
