@@ -159,11 +159,19 @@ top-routed: top-route
 # round, eco5, repairs the slew on the fourth's extraction, and before its
 # repair and again after its route gives the clock buffers of port registers
 # later than the mean by over TOP_PORT_SKEW_PS the SLVT flavour
-# (eco_port_skew.tcl). eco5 is the frozen top. The flow copies 6_final.sdc
-# from the route stage, which an ECO variant lacks, so the recipe copies the
-# ECO's own.
-TOP_FROZEN = eco5
+# (eco_port_skew.tcl). Its repair put a second small buffer beside the
+# driver of the slow pin, whose 139 um crossing of a shard row then read
+# 885 ps, and its last setup pass left u_port0/beat_shards[28] 8.6 ps short
+# of hold. The sixth round, eco6, gives a buffer that drives a slow pin
+# across a shard a strong drive before its repair (ECO_SLEW_DRIVERS), and
+# keeps its last setup pass to real misses (ECO_LAST_SETUP_MARGIN = 0), so
+# that the hold-aware Vt stage after the route takes the paths within the
+# margin. eco6 is the frozen top. The flow copies 6_final.sdc from the route
+# stage, which an ECO variant lacks, so the recipe copies the ECO's own.
+TOP_FROZEN = eco6
 TOP_PORT_SKEW_PS = 38
+TOP_ECO_LAST = ECO_SLEW_PINS=1 ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS)
+TOP_ECO_SLEW = ECO_SLEW_DRIVERS=1 ECO_SLEW_DRIVER_CELL=BUFx12f_ASAP7_75t_L ECO_LAST_SETUP_MARGIN=0
 top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
 top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
 	ECO_ESTIMATE_NEW_NETS=1 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
@@ -207,17 +215,26 @@ $(call top_round_done,eco4): $(call top_round_done,eco3)
 	cp $(call top_variant_results,eco4)/6_1_fill.sdc $(call top_variant_results,eco4)/6_final.sdc
 	touch $@
 
-$(call top_round_done,eco5): $(call top_round_done,eco4)
-	$(call top_eco_round,eco5,eco4,$(TOP_ECO_LATER) ECO_SLEW_PINS=1 ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS))
-	$(ORFS_TOP) FLOW_VARIANT=eco5 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt \
+define top_eco_vt_finish
+	$(ORFS_TOP) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_clock_vt.tcl RUN_LOG_NAME_STEM=5_5_clock_vt \
 		ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS) run
-	$(ORFS_TOP) FLOW_VARIANT=eco5 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
-	$(ORFS_TOP) FLOW_VARIANT=eco5 do-6_report do-gds
-	cp $(call top_variant_results,eco5)/6_1_fill.sdc $(call top_variant_results,eco5)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=$(1) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt run
+	$(ORFS_TOP) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(call top_variant_results,$(1))/6_1_fill.sdc $(call top_variant_results,$(1))/6_final.sdc
+endef
+
+$(call top_round_done,eco5): $(call top_round_done,eco4)
+	$(call top_eco_round,eco5,eco4,$(TOP_ECO_LATER) $(TOP_ECO_LAST))
+	$(call top_eco_vt_finish,eco5)
+	touch $@
+
+$(call top_round_done,eco6): $(call top_round_done,eco5)
+	$(call top_eco_round,eco6,eco5,$(TOP_ECO_LATER) $(TOP_ECO_LAST) $(TOP_ECO_SLEW))
+	$(call top_eco_vt_finish,eco6)
 	touch $@
 
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco5,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco6,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder
@@ -264,7 +281,7 @@ TOP_KIT = kit4
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
 ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
 top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
-	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(3)
+	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(TOP_ECO_SLEW) $(3)
 ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2)
 ORFS_TOP_KIT4 = $(call top_kit_round,kit4,kit3,ECO_SLEW_PINS=1)
 

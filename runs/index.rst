@@ -55,6 +55,12 @@ release1         shard     76f8119  ECO        +18.1    0        n/a   n/a      
 release1         shard     8947d04  ECO        +13.1    0        +5.0  n/a      0 / 3,010, frozen shard, sign-off passes but the pin table
 release1         top       8947d04  global rt  +0.01    0        -53.9 0        n/a / new shard views, flow estimate
 release1         top       8947d04  GDS        -23.9    -519     -73.8 0        0 / 8,543; before the ECO rounds, sign-off's timing
+release1         shard     b78ba9d  sign-off   +13.1    0        +5.0  n/a      0 / 3,010, frozen shard, SIGNOFF PASS, --release too
+release1         shard     b78ba9d  sign-off   +17.9    0        +4.5  n/a      0 / 3,089, kit shard, SIGNOFF PASS, --release too
+release1         top       b78ba9d  ECO        -61.8    -1,028   n/a   n/a      0 / round 1, every net again, flow report
+release1         top       b78ba9d  ECO        -4.55    -27.7    n/a   n/a      167 / round 2, 324 nets, flow report
+release1         top       3c1acc6  ECO        -22.5    -35.1    n/a   n/a      0 / round 3, 63 nets, flow report
+release1         top       3c1acc6  sign-off   +5.48    0        +3.8  n/a      0 / round 4; 1 slew pin, 46.2 ps port skew
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
 Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

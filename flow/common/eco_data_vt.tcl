@@ -125,9 +125,8 @@ puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
 # path that misses hold, the data stages with the most setup slack to spare
 # take the next slower flavour (SLVT to LVT, LVT to RVT), each counted at a
 # fifth of its delay here, until the path keeps ECO_HOLD_MARGIN, while the
-# setup slack through the cell keeps
-# ECO_SETUP_MARGIN plus three fifths of that delay, about what the step
-# costs at SS.
+# setup slack through the cell keeps ECO_SETUP_MARGIN plus three fifths of
+# that delay, about what the step costs at SS.
 proc swap_slower {inst label} {
     set old [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $old -> base flavour]} {

@@ -8,6 +8,10 @@
 source [file join [file dirname [info script]] eco_parasitics.tcl]
 set estimate_new_nets [expr {[info exists ::env(ECO_ESTIMATE_NEW_NETS)] && $::env(ECO_ESTIMATE_NEW_NETS)}]
 
+if {[info exists ::env(ECO_SLEW_DRIVERS)] && $::env(ECO_SLEW_DRIVERS)} {
+    source [file join [file dirname [info script]] eco_slew_pins.tcl]
+    eco_slew_drivers
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$estimate_new_nets} {
     eco_read_parasitics
@@ -33,7 +37,17 @@ if {$estimate_new_nets} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 if {$estimate_new_nets} {
     eco_read_parasitics
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal {*}$sizing_only -verbose
+    # ECO_LAST_SETUP_MARGIN = 0 keeps this pass to real misses: in run
+    # release1's fifth round it swapped a cell that a short path shares to
+    # SLVT for an endpoint at +1.49 ps, which left that endpoint 8.6 ps short
+    # of hold (u_port0/beat_shards[28]) with no room for a buffer. The Vt
+    # stage after the route takes the paths within the margin, with hold in
+    # view.
+    set last_setup_margin $::env(ECO_SETUP_MARGIN)
+    if {[info exists ::env(ECO_LAST_SETUP_MARGIN)]} {
+        set last_setup_margin $::env(ECO_LAST_SETUP_MARGIN)
+    }
+    repair_timing -setup -setup_margin $last_setup_margin -repair_tns 100 -skip_buffer_removal {*}$sizing_only -verbose
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -160,7 +160,7 @@ check of the placed shard. Other targets:
 | `make model` | Murphi models of the credit and reorder protocol (needs `rumur`) |
 | `make shard-place`, `make shard-final`, `make shard-eco` | the shard through placement, or to GDS, or its timing ECO on the routed database (variant `eco`, the frozen shard) |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
-| `make top-eco` | four rounds of timing ECO on the routed top (variants eco to eco4, the last the frozen top), the first routed from its guides and the later ones only on their changed nets, with SLVT drivers for slow register clock pins and, on the last, Vt swaps for the last setup and slew misses on the routed database; a stopped run starts again at the round it left |
+| `make top-eco` | five rounds of timing ECO on the routed top (variants eco to eco5, the last the frozen top), the first routed from its guides and the later ones only on their changed nets, with SLVT drivers for slow register clock pins and for the clock buffers of late port registers, and, on the last two, Vt swaps on the routed database for the last setup, slew and hold misses; a stopped run starts again at the round it left |
 | `make -j3 signoff` | both levels to GDS and their timing ECOs, the kit-update ECO at both levels, `signoff run` on all four builds (each as soon as its build is done, on `SIGNOFF_JOBS` cores), then the project's own checks on the frozen and the kit builds; `make signoff-release` then runs `signoff run --release` on the same four builds |
 | `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then three timing rounds on its own extraction, `kit2` to `kit4`, the last the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit4` one later round, and `make top-kit-except` writes the kit top's except list |
 | `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
