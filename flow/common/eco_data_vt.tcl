@@ -59,52 +59,63 @@ proc exact_pin {name} {
     return [get_pins [string map {[ \\[ ] \\] * \\*} $name]]
 }
 
+# The data stages of each path in a report_checks listing: a list of
+# {startpoint slack stages}, each stage {delay cell master pin}.
+proc read_paths {listing} {
+    set report [open $listing]
+    set paths {}
+    set stages {}
+    set start ""
+    set in_data 0
+    foreach line [split [read $report] \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+            set stages {}
+            set in_data [string match "*(input port*" $line]
+        } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay cell pin master]} {
+            if {$cell eq $start} {
+                set in_data 1
+            } elseif {$in_data} {
+                lappend stages [list $delay $cell $master $cell/$pin]
+            }
+        } elseif {[string match "*data arrival time*" $line] && $in_data} {
+            set stages [lrange $stages 0 end-1]
+            set in_data 0
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            lappend paths [list $start $slack $stages]
+        }
+    }
+    close $report
+    return $paths
+}
+
 set margin $::env(ECO_SETUP_MARGIN)
 set listing $::env(REPORTS_DIR)/5_6_data_vt_setup.rpt
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin > $listing
-set report [open $listing]
 set endpoints 0
-set stages {}
-set start ""
-set in_data 0
-foreach line [split [read $report] \n] {
-    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-        set stages {}
-        set in_data [string match "*(input port*" $line]
-    } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay cell pin master]} {
-        if {$cell eq $start} {
-            set in_data 1
-        } elseif {$in_data} {
-            lappend stages [list $delay $cell $master $cell/$pin]
+foreach path [read_paths $listing] {
+    lassign $path start slack stages
+    incr endpoints
+    set shortfall [expr {$margin - $slack}]
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        lassign $stage delay cell master pin
+        if {$shortfall <= 0} {
+            break
         }
-    } elseif {[string match "*data arrival time*" $line] && $in_data} {
-        set stages [lrange $stages 0 end-1]
-        set in_data 0
-    } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
-        incr endpoints
-        set shortfall [expr {$margin - $slack}]
-        foreach stage [lsort -real -decreasing -index 0 $stages] {
-            lassign $stage delay cell master pin
-            if {$shortfall <= 0} {
-                break
-            }
-            if {[string match *_SL $master] || [dict exists $drivers $cell]} {
-                continue
-            }
-            # The faster flavour costs the short paths through the cell up
-            # to a fifth of its delay (run release1: a setup pass's Vt swap
-            # left u_port0/beat_shards[28] 8.6 ps short of hold).
-            set hold [get_property [exact_pin $pin] slack_min]
-            if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN) + 0.2 * $delay} {
-                continue
-            }
-            dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
-            set shortfall [expr {$shortfall - 0.2 * $delay}]
+        if {[string match *_SL $master] || [dict exists $drivers $cell]} {
+            continue
         }
-        puts [format "eco_data_vt.tcl: path from %s, %.1f ps, %d data stages" $start $slack [llength $stages]]
+        # The faster flavour costs the short paths through the cell up to a
+        # fifth of its delay (run release1: a setup pass's Vt swap left
+        # u_port0/beat_shards[28] 8.6 ps short of hold).
+        set hold [get_property [exact_pin $pin] slack_min]
+        if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN) + 0.2 * $delay} {
+            continue
+        }
+        dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
+        set shortfall [expr {$shortfall - 0.2 * $delay}]
     }
+    puts [format "eco_data_vt.tcl: path from %s, %.1f ps, %d data stages" $start $slack [llength $stages]]
 }
-close $report
 if {!$endpoints && [get_property [lindex [find_timing_paths -path_delay max] 0] slack] < $margin} {
     error "eco_data_vt.tcl: no path read from $listing"
 }
@@ -129,27 +140,15 @@ puts "eco_data_vt.tcl: $swapped cells swapped to SLVT"
 # that delay, about what the step costs at SS.
 proc swap_slower {inst label} {
     set old [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $old -> base flavour]} {
+    if {![regexp {^(XOR|XNOR|HA)?.*_ASAP7_75t_(SL|L)$} $old -> kind flavour]} {
         return 0
     }
-    set new "${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]"
     # The RVT Liberty at SS lacks arcs of the XOR, XNOR and half-adder cells
     # that the FF one has (STA-1111), which times them wrongly.
-    if {[string match *_R $new] && [regexp {^(XOR|XNOR|HA)} $new]} {
+    if {$flavour eq "L" && $kind ne ""} {
         return 0
     }
-    set master [[ord::get_db] findMaster $new]
-    if {$master eq "NULL"} {
-        return 0
-    }
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $new]} {
-            return 0
-        }
-    }
-    $inst swapMaster $master
-    puts "$label: [$inst getName] $old -> $new"
-    return 1
+    return [swap_flavour $inst [expr {$flavour eq "SL" ? "L" : "R"}] $label]
 }
 
 # One pass only: in this session the setup slacks read after a swap are
@@ -159,37 +158,15 @@ for {set pass 1} {$pass <= 1} {incr pass} {
     set listing $::env(REPORTS_DIR)/5_6_data_vt_hold.rpt
     report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_HOLD_MARGIN) > $listing
-    set report [open $listing]
-    set candidates {}
-    set misses 0
-    set stages {}
-    set in_data 0
-    foreach line [split [read $report] \n] {
-        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-            set stages {}
-            set in_data [string match "*(input port*" $line]
-        } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay cell pin master]} {
-            if {$cell eq $start} {
-                set in_data 1
-            } elseif {$in_data} {
-                lappend stages [list $delay $cell $master $cell/$pin]
-            }
-        } elseif {[string match "*data arrival time*" $line] && $in_data} {
-            set stages [lrange $stages 0 end-1]
-            set in_data 0
-        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
-            incr misses
-            lappend candidates [list $slack $stages]
-        }
-    }
-    close $report
+    set candidates [read_paths $listing]
+    set misses [llength $candidates]
     if {!$misses} {
         break
     }
     set swapped_now 0
     set taken [dict create]
     foreach candidate $candidates {
-        lassign $candidate slack stages
+        lassign $candidate start slack stages
         set shortfall [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
         set spare {}
         foreach stage $stages {

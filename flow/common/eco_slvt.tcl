@@ -1,9 +1,9 @@
-# SLVT flavour of a cell, in place
+# Other flavour of a cell, in place
 # The flavours share footprint and pins, so the routing stands. A flavour
 # that DONT_USE_CELLS names is not taken.
-proc swap_to_slvt {inst label} {
+proc swap_flavour {inst flavour label} {
     set old [[$inst getMaster] getName]
-    regsub {_ASAP7_75t_[A-Z]+$} $old {_ASAP7_75t_SL} new
+    regsub {_ASAP7_75t_[A-Z]+$} $old "_ASAP7_75t_$flavour" new
     set master [[ord::get_db] findMaster $new]
     if {$new eq $old || $master eq "NULL"} {
         return 0
@@ -16,4 +16,8 @@ proc swap_to_slvt {inst label} {
     $inst swapMaster $master
     puts "$label: [$inst getName] $old -> $new"
     return 1
+}
+
+proc swap_to_slvt {inst label} {
+    return [swap_flavour $inst SL $label]
 }
