@@ -12,7 +12,11 @@ The RTL was changed after the builds below, so that every shard queue uses
 its eighth entry (design review D7). The builds and figures in this document
 are of the RTL before the change. Both levels are being built again from a
 clean checkout by ``make signoff`` (run release1), and that build will take
-their place.
+their place. So far both shards of the new RTL give SIGNOFF PASS, with the
+release bars too, and the new frozen top (six ECO rounds) passes
+sign-off's timing and clock checks but has one slew pin over the limit on
+its scan-enable tree; its kit rounds, full sign-off and hand-off have not
+run.
 
 Contents
 --------

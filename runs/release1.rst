@@ -238,9 +238,77 @@ the SDC sources). On the fourth round's layout that swapped
 ``clkpad_119`` and ``clkpad_120`` and read 36.5 ps. The kit rounds do the
 same.
 
+Fifth and sixth rounds (commits 33495df to 0f195dc)
+---------------------------------------------------
+
+The fifth round swapped the two padding buffers before its repair (port
+skew 46.2 to 36.5 ps, and 36.5 ps again on its own route), added 12 cells,
+resized 1 and routed 26 nets with no marker, and its flow report read
++5.48 ps. It missed in two places, both found in its own logs, so no
+sign-off run was made of it:
+
+- Its slew repair put a second BUFx2 (``wire34397``) beside the driver of
+  the slow pin, where its estimate met the limit, and the crossing of the
+  shard row from it read 885 ps after the route. A buffer half-way can't
+  stand over the shard.
+- Its hold repair met every endpoint (+5.04 ps), and then the last setup
+  pass, at the 5 ps margin, gave one cell the SLVT flavour for
+  ``u_port0/beat_shards[28]`` at +1.49 ps. That cell is shared with the
+  endpoint's short paths from ``req0_data``, which it left 8.6 ps short of
+  hold with 26.8 ps of setup, too little for a buffer at the pin. The Vt
+  stage after the route, now hold-aware (commit 1431ea6), gave two cells
+  of that path a slower flavour and left it 7.8 ps short.
+
+The sixth round (eco6) is now the frozen top. Before its repair, a buffer
+that drives a slow pin across a shard takes BUFx12f in its flavour
+(``eco_slew_drivers``), and its last setup pass repairs only real misses
+(``ECO_LAST_SETUP_MARGIN = 0``), so that the paths within the margin go to
+the hold-aware Vt stage. On the fifth round's extraction the first took
+``wire34397`` from BUFx2 to BUFx12f (855 ps at ``wire34292/A``).
+
+The sixth round's hold repair met the one endpoint left (+5.15 ps), its
+slew-pin stage still read 723 ps at that pin with the strong driver and
+put a BUFx4 half-way, which legalization moved off the shard, and its
+route of 5 nets left no marker. ``signoff run --only
+slack,electrical,clocks`` on it (commit 0f195dc)::
+
+    FAIL  electrical   slew/func/SS: 1 pins over; worst wire34292/A 0.5474 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+          port_skew/func/SS/clk: 0.036477 ns (at most 0.045), 0 of 681 port registers over
+
+======================== ================= ================= ======================
+Figure                   fourth round      sixth round       limit
+======================== ================= ================= ======================
+setup, SS                +5.48 ps          +5.55 ps          at least 0
+hold, FF                 +3.8 ps (worst)   +5.14 ps          at least 0
+slew pins over, SS       1 (741 ps)        1 (547 ps)        320 ps
+port-register skew, SS   46.2 ps           36.5 ps           45 ps
+clock-pin slew, TT       55.4 ps           55.4 ps           60 ps
+======================== ================= ================= ======================
+
+The pin is on the scan-enable tree. Traced back, its buffers run from the
+``scan_en`` pin on the south edge up the spine, west through the row
+channel at y = 313 um, and from x = 124 um north across the shard row to
+the channel at y = 451 um, towards the port registers of pipe 3 in the
+west strip. That tree was built by placement's repair, which put its
+buffers on straight lines over the shards; every later repair added
+buffers beside the old ones. Routed around the shard, the crossing stays
+about 55 fF and 9.5 kOhm, so a stronger driver alone only brought it from
+885 to 547 ps. The cause is the tree's path, not its drive: the next round
+must give this branch buffers along the channels and the spine (or let
+the scan-enable tree follow them from placement on), and sign-off then
+runs in full.
+
 Not run or not checked
 ----------------------
 
-No top sign-off run beyond the three checks above was made, and
-the top's drc, LVS, IR, own checks and flat timing are not yet known for
-this build.
+No full sign-off run was made of the fifth or the sixth round; the sixth
+had only the three checks above. The kit rounds of the top, the top's own
+checks, flat timing, ``make handoff`` and ``signoff run --release`` at the
+top have not run on the new RTL. The kit round started once beside the
+fifth round's sign-off and was stopped with it, since the frozen top was
+about to change. runs/signoff.csv keeps the top figures of the RTL
+before D7 (runs top_eco4 and top_kit4), since the fourth round's recorded
+run failed and its figures were not kept.
+

@@ -12,22 +12,25 @@ over eight placements of the partition `mfib_shard`.
 
 **Status.** The RTL now uses the eighth entry of every shard queue
 (design review D7), so both levels are being built again, from a clean
-checkout, by `make signoff` (run release1, see `runs/release1.rst`). So far
-the new frozen shard, the timing ECO on its routed database, passes every
-design check of `signoff run` (+13.1 ps setup at SS, +5.0 ps hold at FF,
-0.25% and 0.34% IR drop), so does its kit-update ECO (+17.9 ps setup,
-+4.5 ps hold, no banned cell), both but for the pin-table and recorded-figure
-checks that only make signoff's own order fills. The top has been routed
-with no marker, and before its ECO rounds sign-off reads -23.9 ps of setup
-at SS, -73.8 ps of hold at FF, 152 slew pins and 50.5 ps of port skew, the
-classes that the ECO rounds repaired on the earlier top. The top's ECO
-rounds and kit rounds are the next work. Every other build and figure named below is of
-the RTL before the change. The ports, pins, outlines, floorplans and power
-plan are the same in both.
+checkout, by `make signoff` (run release1, see `runs/release1.rst`). Both
+shards of the new RTL are signed off: `signoff run --record` gives SIGNOFF
+PASS for the frozen shard (+13.1 ps setup at SS, +5.0 ps hold at FF, 0.25%
+and 0.34% IR drop) and for its kit-update ECO (+17.9 ps setup, +4.5 ps
+hold, no banned cell), and `signoff run --release` passes at both (commit
+b78ba9d). The new top is routed with no marker and has been through six
+rounds of timing ECO. Sign-off of the fourth round passed every check but
+one slew pin (741 ps on the scan-enable tree, where it crosses a shard
+row) and port skew (46.2 ps against 45), with drc open on its 'tool:' row
+alone. The sixth round, now the frozen top, passes sign-off's slack and clock
+checks (+5.55 ps setup at SS, +5.14 ps hold at FF, 36.5 ps port skew), but
+that scan-enable pin still reads 547 ps, so the new top is not signed off
+yet, and its kit rounds have not run. Every top and kit-top figure in the table below is
+of the RTL before D7 unless it names run release1. The ports, pins,
+outlines, floorplans and power plan are the same in both.
 
-The shard partition gives SIGNOFF PASS as frozen (run
+On the RTL before D7, the shard partition gave SIGNOFF PASS as frozen (run
 shard_route2) and after the kit update by ECO (run shard_kit2). The frozen
-top is four rounds of scripted timing ECO on the routed top of run
+top was four rounds of scripted timing ECO on the routed top of run
 top_route6 and a last stage of Vt swaps on its routed database (runs
 top_eco1 to top_eco4); its timing meets at every corner (+0.06 ps setup at
 SS, +4.3 ps hold at FF) and its own checks pass, flat timing included. The
@@ -57,21 +60,21 @@ passing on it at 5596f62 (`signoff run --only lock,design,bench,coverage,mutants
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38); 1.000 on the present RTL, with a queue at eight entries (5596f62) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38); the same at 5596f62 | same RTL |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (top_eco4 sign-off, 0c3196f); 96.7%, 90% on the present RTL (5596f62) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS (shard_route2, a280d30; repeated at 45964c0, and with `--release` at 6515583 and at 06e76b5) | SIGNOFF PASS (shard_kit2, 3956fc9; again with its pin table at 0c3196f; with `--release` at 6515583 and at 06e76b5) |
-| Shard setup at SS, hold at FF | at least 0 | +27.5 ps, +6.0 ps (shard_route2) | +9.9 ps, +4.6 ps (shard_kit2) |
-| Shard clock-pin slew at TT | at most 60 ps | 32.8 ps (shard_route2) | 34.8 ps (shard_kit2) |
-| Shard static IR drop | at most 0.5% | 0.30% (shard_route2) | 0.31% (shard_kit2) |
-| Shard port-register skew at SS | within 45 ps of the mean | 15.7 ps (shard_route2) | in sign-off, passed (shard_kit2) |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_route2, a280d30 | SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_kit2, 3956fc9 |
+| Shard setup at SS, hold at FF | at least 0 | +13.1 ps, +5.0 ps (release1, 8947d04 scripts); before D7 +27.5 ps, +6.0 ps (shard_route2) | +17.9 ps, +4.5 ps (release1); before D7 +9.9 ps, +4.6 ps (shard_kit2) |
+| Shard clock-pin slew at TT | at most 60 ps | 52.4 ps (release1); before D7 32.8 ps (shard_route2) | 51.9 ps (release1); before D7 34.8 ps (shard_kit2) |
+| Shard static IR drop | at most 0.5% | 0.25% VDD, 0.34% VSS (release1); before D7 0.30% (shard_route2) | 0.26%, 0.37% (release1); before D7 0.31% (shard_kit2) |
+| Shard port-register skew at SS | within 45 ps of the mean | 21.3 ps (release1); before D7 15.7 ps (shard_route2) | in sign-off, passed (release1, shard_kit2) |
 | Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); 0 at the top (`make check-banned`, top_kit4) |
-| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row (top_eco4, 13442f7, routing and drc again at 0c3196f) | open only on the M4.W.3 'tool:' row (top_kit4, 66264e6, SIGNOFF OPEN with every other check passing) |
+| Top sign-off | SIGNOFF PASS | not signed off: the fourth round failed on 1 slew pin and 46.2 ps port skew, drc open on its 'tool:' row, every other check passing (release1, 3c1acc6); the sixth (frozen) passes slack and clocks and fails on the same slew pin (547 ps), the rest not yet run (release1, 0f195dc); before D7: open only on the M4.W.3 'tool:' row (top_eco4, 13442f7, routing and drc again at 0c3196f) | open only on the M4.W.3 'tool:' row (top_kit4, 66264e6, SIGNOFF OPEN with every other check passing) |
 | Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0; every net routed again in the first round (top_kit1), the changed nets only in later rounds (top_kit2 to top_kit4) |
 | Top detailed route | no marker | 0 after pass 4 (top_route6); each ECO round routed from the guides, 0 after pass 9 (top_eco4) | 0 after pass 3 (top_kit4, only the changed nets, every other wire kept) |
-| Top setup at SS | at least 0 | +0.06 ps (top_eco4, cf15729) | +4.61 ps (top_kit4, 66264e6) |
-| Top hold at SS, FF | at least 0 | +5.4 ps, +4.3 ps (top_eco4) | +3.2 ps, +5.1 ps (top_kit4) |
-| Top slew | at most 320 ps | no pin over at SS (top_eco4) | no pin over at SS, worst 304 ps (top_kit4) |
+| Top setup at SS | at least 0 | +5.55 ps (release1, sixth round, 0f195dc); before D7: +0.06 ps (top_eco4, cf15729) | +4.61 ps (top_kit4, 66264e6) |
+| Top hold at SS, FF | at least 0 | +5.72 ps, +5.14 ps (release1, sixth round); before D7: +5.4 ps, +4.3 ps (top_eco4) | +3.2 ps, +5.1 ps (top_kit4) |
+| Top slew | at most 320 ps | 1 pin over, 547 ps, on the scan-enable tree (release1, sixth round); before D7: no pin over at SS (top_eco4) | no pin over at SS, worst 304 ps (top_kit4) |
 | Top clock-pin slew at TT | at most 60 ps | 59.2 ps (top_eco4); own clock report passes | 52.6 ps (top_kit4); own clock report passes |
-| Top port-register skew at SS | within 45 ps of the mean | 38.5 ps (top_eco4) | 33.6 ps (top_kit4) |
-| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.34% VSS, an estimate (top_kit4) |
+| Top port-register skew at SS | within 45 ps of the mean | 36.5 ps (release1, sixth round); before D7: 38.5 ps (top_eco4) | 33.6 ps (top_kit4) |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.40% VDD, 1.20% VSS, an estimate (release1, fourth round); before D7: 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.34% VSS, an estimate (top_kit4) |
 | Top DRC, LVS | clean | no marker but 11,968 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault; the same with the SRAM's LEF and Liberty named at the top, drc again at 06e76b5); LVS clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (top_kit4) |
 | Top bench on the final netlist, equivalence, RTL match | pass | pass (top_eco4) | pass (top_kit4) |
 | Static IR sum of both levels (own check) | at most 2.5% | 1.75% (0.30% shard, 1.45% top), an estimate (`make check-ir-sum`, top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit4) |
@@ -88,6 +91,13 @@ view and are estimates.
 
 ## Known weaknesses
 
+- The new top's scan-enable tree, as placement's repair buffered it, runs
+  from the south edge up the spine, west through a row channel and then
+  north across a shard row to the next channel (run release1). No buffer
+  can stand over the shard, and routed around it the crossing came to
+  55.7 fF and 9.5 kOhm, so its far pin (`wire34292/A`) reads 547 to 885 ps
+  at SS against 320 ps, whatever the driver. The fix is a tree that
+  follows the channels and the spine, which the next round must build.
 - The frozen top meets setup at SS by only +0.06 ps, on input paths from
   `req0_data` and `req1_data` to the port's shard select. The ECO's own
   timing read these paths about 6 ps better than sign-off (+6.1 ps against
