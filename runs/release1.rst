@@ -287,6 +287,10 @@ port-register skew, SS   46.2 ps           36.5 ps           45 ps
 clock-pin slew, TT       55.4 ps           55.4 ps           60 ps
 ======================== ================= ================= ======================
 
+``runs/release1/routing.png`` is the sixth round's layout (cells and
+macros, written by ``flow/common/layout_image.tcl`` from its final
+database and reduced to a third).
+
 The pin is on the scan-enable tree. Traced back, its buffers run from the
 ``scan_en`` pin on the south edge up the spine, west through the row
 channel at y = 313 um, and from x = 124 um north across the shard row to

@@ -8,7 +8,7 @@ returns one 28-bit result per lookup exactly 20 cycles after issue. It is
 hardened on ASAP7 at 1.11 GHz (900 ps at SS, 0.63 V, 100 C) as the top `mfib`
 over eight placements of the partition `mfib_shard`.
 
-![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/top_eco4/routing.png)
+![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/release1/routing.png)
 
 **Status.** The RTL now uses the eighth entry of every shard queue
 (design review D7), so both levels are being built again, from a clean
