@@ -166,12 +166,19 @@ top-routed: top-route
 # across a shard a strong drive before its repair (ECO_SLEW_DRIVERS), and
 # keeps its last setup pass to real misses (ECO_LAST_SETUP_MARGIN = 0), so
 # that the hold-aware Vt stage after the route takes the paths within the
-# margin. eco6 is the frozen top. The flow copies 6_final.sdc from the route
-# stage, which an ECO variant lacks, so the recipe copies the ECO's own.
-TOP_FROZEN = eco6
+# margin. It left that pin at 547 ps, at the end of a chain of single-load
+# buffers that placement's repair laid on straight lines from the row
+# channel at y = 313 um north over a shard row, east to the spine and back
+# to the west edge strip. The seventh round, eco7, removes such a chain and
+# builds it again along the channel and the edge strip
+# (ECO_SLEW_REROOT). eco7 is the frozen top. The flow copies 6_final.sdc from
+# the route stage, which an ECO variant lacks, so the recipe copies the
+# ECO's own.
+TOP_FROZEN = eco7
 TOP_PORT_SKEW_PS = 38
 TOP_ECO_LAST = ECO_SLEW_PINS=1 ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS)
 TOP_ECO_SLEW = ECO_SLEW_DRIVERS=1 ECO_SLEW_DRIVER_CELL=BUFx12f_ASAP7_75t_L ECO_LAST_SETUP_MARGIN=0
+TOP_ECO_REROOT = ECO_SLEW_REROOT=1
 top_variant_results = $(TOP_BUILD)/results/asap7/mfib/$(1)
 top_eco_round = $(ORFS_TOP) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
 	ECO_ESTIMATE_NEW_NETS=1 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) run
@@ -233,8 +240,13 @@ $(call top_round_done,eco6): $(call top_round_done,eco5)
 	$(call top_eco_vt_finish,eco6)
 	touch $@
 
+$(call top_round_done,eco7): $(call top_round_done,eco6)
+	$(call top_eco_round,eco7,eco6,$(TOP_ECO_LATER) $(TOP_ECO_LAST) $(TOP_ECO_SLEW) $(TOP_ECO_REROOT))
+	$(call top_eco_vt_finish,eco7)
+	touch $@
+
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco6,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco7,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder
@@ -281,7 +293,7 @@ TOP_KIT = kit4
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
 ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
 top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
-	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(TOP_ECO_SLEW) $(3)
+	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(TOP_ECO_SLEW) $(TOP_ECO_REROOT) $(3)
 ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2)
 ORFS_TOP_KIT4 = $(call top_kit_round,kit4,kit3,ECO_SLEW_PINS=1)
 

@@ -8,6 +8,14 @@
 source [file join [file dirname [info script]] eco_parasitics.tcl]
 set estimate_new_nets [expr {[info exists ::env(ECO_ESTIMATE_NEW_NETS)] && $::env(ECO_ESTIMATE_NEW_NETS)}]
 
+# Chains of buffers over a shard to a slow pin, built again round the shards
+# (ECO_SLEW_REROOT = 1), before their drivers are sized
+if {[info exists ::env(ECO_SLEW_REROOT)] && $::env(ECO_SLEW_REROOT)} {
+    source [file join [file dirname [info script]] eco_slew_pins.tcl]
+    if {[eco_slew_reroot] && $estimate_new_nets} {
+        eco_read_parasitics
+    }
+}
 if {[info exists ::env(ECO_SLEW_DRIVERS)] && $::env(ECO_SLEW_DRIVERS)} {
     source [file join [file dirname [info script]] eco_slew_pins.tcl]
     eco_slew_drivers

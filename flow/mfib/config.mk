@@ -126,6 +126,12 @@ export ECO_VT_SLEW_PS = 305
 # With ECO_SLEW_PINS = 1, an input pin over that slew after the slew repair
 # gets a buffer of this cell half-way along its wire (eco_slew_pins.tcl).
 export ECO_SLEW_PIN_CELL = BUFx4_ASAP7_75t_L
+# With ECO_SLEW_REROOT = 1, a chain of single-load buffers that crosses a
+# shard to a slow pin is built again round the shards with this cell, one
+# each this many um, this many um off each shard (eco_slew_pins.tcl).
+export ECO_SLEW_REROOT_CELL = BUFx6f_ASAP7_75t_L
+export ECO_SLEW_REROOT_STEP = 60
+export ECO_SLEW_REROOT_MARGIN = 1.5
 # The ECO's detailed route starts from the guides, not from the routed
 # wires (eco_finish.tcl).
 export ECO_ROUTE_ALL = 1
