@@ -1,3 +1,21 @@
+# Input and output pins slower than ECO_VT_SLEW_PS at the slow corner, as
+# {name slew} pairs, from a violator listing written to REPORTS_DIR/NAME
+proc slow_pin_listing {name} {
+    set_max_transition $::env(ECO_VT_SLEW_PS) [current_design]
+    set listing $::env(REPORTS_DIR)/$name
+    report_check_types -max_slew -violators > $listing
+    set_max_transition 1e6 [current_design]
+    set report [open $listing]
+    set pins {}
+    foreach line [split [read $report] \n] {
+        if {[string match "*(VIOLATED)" $line]} {
+            lappend pins [list [lindex $line 0] [lindex $line 2]]
+        }
+    }
+    close $report
+    return $pins
+}
+
 # Buffers half-way along the wires that the slew repair leaves
 # repair_design buffers a net whose driver is too weak, but left the long
 # two-pin nets of the kit top's repair chains, whose pins read over the
@@ -12,18 +30,7 @@ proc eco_slew_pins {} {
     if {[[ord::get_db] findMaster $::env(ECO_SLEW_PIN_CELL)] eq "NULL"} {
         error "eco_slew_pins: no cell $::env(ECO_SLEW_PIN_CELL)"
     }
-    set_max_transition $::env(ECO_VT_SLEW_PS) [current_design]
-    set listing $::env(REPORTS_DIR)/5_4_eco_slew_pins.rpt
-    report_check_types -max_slew -violators > $listing
-    set_max_transition 1e6 [current_design]
-    set report [open $listing]
-    set loads {}
-    foreach line [split [read $report] \n] {
-        if {[string match "*(VIOLATED)" $line]} {
-            lappend loads [list [lindex $line 0] [lindex $line 2]]
-        }
-    }
-    close $report
+    set loads [slow_pin_listing 5_4_eco_slew_pins.rpt]
     set inserted 0
     foreach entry $loads {
         lassign $entry name slew
@@ -80,17 +87,9 @@ proc line_meets_block {block xa ya xb yb} {
 
 proc eco_slew_drivers {} {
     set block [ord::get_db_block]
-    set_max_transition $::env(ECO_VT_SLEW_PS) [current_design]
-    set listing $::env(REPORTS_DIR)/5_4_eco_slew_drivers.rpt
-    report_check_types -max_slew -violators > $listing
-    set_max_transition 1e6 [current_design]
-    set report [open $listing]
     set resized [dict create]
-    foreach line [split [read $report] \n] {
-        if {![string match "*(VIOLATED)" $line]} {
-            continue
-        }
-        set name [lindex $line 0]
+    foreach entry [slow_pin_listing 5_4_eco_slew_drivers.rpt] {
+        lassign $entry name slew
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input"} {
             continue
@@ -117,9 +116,8 @@ proc eco_slew_drivers {} {
         $driver_inst swapMaster $master
         dict set resized [$driver_inst getName] 1
         puts [format "eco_slew_drivers: %s %s ps across a block, driven by %s: %s -> %s" \
-            $name [lindex $line 2] [$driver_inst getName] $old $new]
+            $name $slew [$driver_inst getName] $old $new]
     }
-    close $report
     puts "eco_slew_drivers: [dict size $resized] drivers resized"
     return [dict size $resized]
 }
@@ -270,18 +268,7 @@ proc eco_slew_reroot {} {
     }
     set step [ord::microns_to_dbu $::env(ECO_SLEW_REROOT_STEP)]
     set pitch [ord::microns_to_dbu 2.0]
-    set_max_transition $::env(ECO_VT_SLEW_PS) [current_design]
-    set listing $::env(REPORTS_DIR)/5_4_eco_slew_reroot.rpt
-    report_check_types -max_slew -violators > $listing
-    set_max_transition 1e6 [current_design]
-    set report [open $listing]
-    set slow {}
-    foreach line [split [read $report] \n] {
-        if {[string match "*(VIOLATED)" $line]} {
-            lappend slow [list [lindex $line 0] [lindex $line 2]]
-        }
-    }
-    close $report
+    set slow [slow_pin_listing 5_4_eco_slew_reroot.rpt]
 
     set grid [reroot_free_grid $block $::env(ECO_SLEW_REROOT_MARGIN)]
     set nx [dict get $grid nx]
@@ -347,7 +334,6 @@ proc eco_slew_reroot {} {
         foreach iterm $terminals {
             lassign [[$iterm getInst] getLocation] tx ty
             set tdist [lindex [reroot_search $grid [reroot_cell $grid $tx $ty]] 0]
-            set c 0
             foreach a $cost b $tdist {
                 lappend next_cost [expr {$a < 0 || $b < 0 ? -1 : $a + $b}]
             }
