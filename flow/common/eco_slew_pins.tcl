@@ -377,16 +377,20 @@ proc eco_slew_reroot {} {
             $iterm disconnect
             $iterm connect $source
         }
+        # Their nets go once no pin is left on them, after the whole chain
+        set old_nets {}
         foreach b $chain {
-            set out_net [[reroot_output $b] getNet]
+            lappend old_nets [[reroot_output $b] getNet]
             foreach iterm [$b getITerms] {
                 if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
                     $iterm disconnect
                 }
             }
             odb::dbInst_destroy $b
-            if {$out_net ne "NULL" && ![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
-                odb::dbNet_destroy $out_net
+        }
+        foreach net $old_nets {
+            if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
             }
         }
 
