@@ -171,10 +171,17 @@ top-routed: top-route
 # channel at y = 313 um north over a shard row, east to the spine and back
 # to the west edge strip. The seventh round, eco7, removes such a chain and
 # builds it again along the channel and the edge strip
-# (ECO_SLEW_REROOT). eco7 is the frozen top. The flow copies 6_final.sdc from
-# the route stage, which an ECO variant lacks, so the recipe copies the
-# ECO's own.
-TOP_FROZEN = eco7
+# (ECO_SLEW_REROOT). Its sign-off passed every check but drc's 'tool:' row,
+# and flat timing of both levels then read -0.68 ps at SS on a lane path into
+# u_shard7, which the top through the shard's views read at more than its
+# 5 ps margin (design review D4 found the two up to 8.2 ps apart on such
+# paths). eco8 is a Vt stage alone on eco7's routed database: the paths
+# that end at a shard's input pin take SLVT swaps up to
+# TOP_BLOCK_INPUT_MARGIN, with hold in view, which keeps every wire. eco8 is
+# the frozen top. The flow copies 6_final.sdc from the route stage, which
+# an ECO variant lacks, so the recipe copies the ECO's own.
+TOP_FROZEN = eco8
+TOP_BLOCK_INPUT_MARGIN = 14
 TOP_PORT_SKEW_PS = 38
 TOP_ECO_LAST = ECO_SLEW_PINS=1 ECO_PORT_SKEW_PS=$(TOP_PORT_SKEW_PS)
 TOP_ECO_SLEW = ECO_SLEW_DRIVERS=1 ECO_SLEW_DRIVER_CELL=BUFx12f_ASAP7_75t_L ECO_LAST_SETUP_MARGIN=0
@@ -245,8 +252,18 @@ $(call top_round_done,eco7): $(call top_round_done,eco6)
 	$(call top_eco_vt_finish,eco7)
 	touch $@
 
+$(call top_round_done,eco8): $(call top_round_done,eco7)
+	mkdir -p $(call top_variant_results,eco8)
+	cp $(call top_variant_results,eco7)/6_1_fill.odb $(call top_variant_results,eco7)/6_1_fill.sdc \
+		$(call top_variant_results,eco8)/
+	$(ORFS_TOP) FLOW_VARIANT=eco8 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt \
+		ECO_BLOCK_INPUT_MARGIN=$(TOP_BLOCK_INPUT_MARGIN) run
+	$(ORFS_TOP) FLOW_VARIANT=eco8 do-6_report do-gds
+	cp $(call top_variant_results,eco8)/6_1_fill.sdc $(call top_variant_results,eco8)/6_final.sdc
+	touch $@
+
 # Kit update as an ECO on the frozen top
-# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco7,
+# kit_eco.tcl replaces the banned cells of the frozen top (the variant eco8,
 # after its timing ECO) and repairs it under the raised wire capacitance, into
 # the variant kit. It times the shards through views of the shard's kit
 # build, written as the frozen views are, one corner a session, into a folder

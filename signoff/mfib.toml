@@ -2,11 +2,11 @@
 include = ["signoff/mfib.limits.toml", "signoff/mfib.settings.toml"]
 
 # Build folders, for runs on another build: -D top_build=... -D shard_build=...
-# The frozen top is the variant eco7, which make top-eco writes from the routed
-# base variant in seven rounds (-D top_variant=base reads the routed top before its ECO).
+# The frozen top is the variant eco8, which make top-eco writes from the routed
+# base variant in seven rounds and a Vt stage (-D top_variant=base reads the routed top before its ECO).
 [vars]
 top_build = "build/flow_top"
-top_variant = "eco7"
+top_variant = "eco8"
 shard_build = "build/flow/mfib_shard"
 
 [files]

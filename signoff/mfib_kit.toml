@@ -43,7 +43,7 @@ rcx = "build/kit_update/asap7/rcx_patterns.rules"
 
 # The excepted cells are in the included list, written by the ECO
 [frozen]
-start = "$top_build/results/asap7/mfib/eco7/6_final.odb"
+start = "$top_build/results/asap7/mfib/eco8/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = """the kit update bans the cells that these replace or resize: the \
 smallest drives of BUF, INV, NAND2 and NOR2 take the next allowed drive in \

@@ -88,38 +88,74 @@ proc read_paths {listing} {
     return $paths
 }
 
+# Cells of the paths in a listing that fall short of a margin, added to the
+# dict named by drivers_var; returns the number of paths read.
+proc take_setup_paths {listing margin drivers_var} {
+    upvar 1 $drivers_var drivers
+    set endpoints 0
+    foreach path [read_paths $listing] {
+        lassign $path start slack stages
+        incr endpoints
+        set shortfall [expr {$margin - $slack}]
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay cell master pin
+            if {$shortfall <= 0} {
+                break
+            }
+            if {[string match *_SL $master] || [dict exists $drivers $cell]} {
+                continue
+            }
+            # The faster flavour costs the short paths through the cell up
+            # to a fifth of its delay (run release1: a setup pass's Vt swap
+            # left u_port0/beat_shards[28] 8.6 ps short of hold).
+            set hold [get_property [exact_pin $pin] slack_min]
+            if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN) + 0.2 * $delay} {
+                continue
+            }
+            dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
+            set shortfall [expr {$shortfall - 0.2 * $delay}]
+        }
+        puts [format "eco_data_vt.tcl: path from %s, %.1f ps, %d data stages" $start $slack [llength $stages]]
+    }
+    return $endpoints
+}
+
 set margin $::env(ECO_SETUP_MARGIN)
 set listing $::env(REPORTS_DIR)/5_6_data_vt_setup.rpt
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin > $listing
-set endpoints 0
-foreach path [read_paths $listing] {
-    lassign $path start slack stages
-    incr endpoints
-    set shortfall [expr {$margin - $slack}]
-    foreach stage [lsort -real -decreasing -index 0 $stages] {
-        lassign $stage delay cell master pin
-        if {$shortfall <= 0} {
-            break
-        }
-        if {[string match *_SL $master] || [dict exists $drivers $cell]} {
-            continue
-        }
-        # The faster flavour costs the short paths through the cell up to a
-        # fifth of its delay (run release1: a setup pass's Vt swap left
-        # u_port0/beat_shards[28] 8.6 ps short of hold).
-        set hold [get_property [exact_pin $pin] slack_min]
-        if {$hold ne "INF" && $hold < $::env(ECO_HOLD_MARGIN) + 0.2 * $delay} {
-            continue
-        }
-        dict set drivers $cell [sta::sta_to_db_inst [exact_cell $cell]]
-        set shortfall [expr {$shortfall - 0.2 * $delay}]
-    }
-    puts [format "eco_data_vt.tcl: path from %s, %.1f ps, %d data stages" $start $slack [llength $stages]]
-}
+set endpoints [take_setup_paths $listing $margin drivers]
 if {!$endpoints && [get_property [lindex [find_timing_paths -path_delay max] 0] slack] < $margin} {
     error "eco_data_vt.tcl: no path read from $listing"
 }
 puts "eco_data_vt.tcl: $endpoints endpoints within $margin ps of setup"
+
+# Paths into the shards, at a wider margin
+# The shard's timing view and flat timing of both levels differ by up to
+# 8.2 ps on the paths into a shard (design review D4), and on the seventh
+# round of run release1 flat timing read -0.68 ps at SS from
+# u_request_xbar/lane0_data[28] into u_shard7's queue, where the top through
+# the views read no path within the 5 ps margin. With ECO_BLOCK_INPUT_MARGIN
+# set, the paths that end at an input pin of a block take the same swaps up
+# to that margin.
+if {[info exists ::env(ECO_BLOCK_INPUT_MARGIN)]} {
+    set block_margin $::env(ECO_BLOCK_INPUT_MARGIN)
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+                lappend block_pins $pin
+            }
+        }
+    }
+    if {![llength $block_pins]} {
+        error "eco_data_vt.tcl: ECO_BLOCK_INPUT_MARGIN set, but no input pin of a block found"
+    }
+    set listing $::env(REPORTS_DIR)/5_6_data_vt_block_setup.rpt
+    report_checks -path_delay max -to $block_pins -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $block_margin > $listing
+    set block_endpoints [take_setup_paths $listing $block_margin drivers]
+    puts "eco_data_vt.tcl: $block_endpoints paths into [llength $block_pins] block input pins within $block_margin ps of setup"
+}
 
 # SLVT flavours
 source [file join [file dirname [info script]] eco_slvt.tcl]
