@@ -247,7 +247,10 @@ to D8 come from a review of the design after its first routed top.
        both read +0.06 ps setup at SS, and hold +4.3 ps at FF; on run
        top_kit4 flat timing reads +1.29 ps setup at SS against sign-off's
        +4.61 ps through the views, and both read hold +3.17 ps at SS and
-       +5.10 ps at FF
+       +5.10 ps at FF; on run release1's seventh round flat timing read
+       -0.68 ps at SS on a lane path into ``u_shard7`` that the views read
+       at +6.6 ps, so the frozen top's last Vt stage (eco8) keeps 14 ps on
+       every path into a shard, and flat timing then reads +0.94 ps
    * - D5
      - Run top_route3 had 1,401 pins over the slew limit at SS, and in run
        top_route5 one 170 um net read 266 ps of wire delay after the global
@@ -261,9 +264,15 @@ to D8 come from a review of the design after its first routed top.
        to +0.015 ps). Nets that join two channels of one column, which can
        only cross the shard between them, get their far load moved to the
        spine's edge before the route.
+       On the present RTL (run release1) one branch of the scan-enable
+       tree, buffered by placement's repair on straight lines over a shard
+       row, kept a pin at 547 ps after six rounds, since no buffer can stand
+       over the shard; the seventh round removes such a chain and builds it
+       again round the shards (``eco_slew_reroot``).
      - runs top_route5 and top_route6; the slew of the routed top in
        sign-off, which run top_eco4 passes at SS with no pin over the limit
-       after its ECO rounds and Vt stage
+       after its ECO rounds and Vt stage, and run release1 after its
+       seventh round
    * - D6
      - The bottom and top rows' rails got their vias after routing, unseen by
        the router, and LVS found one short there (run top_route3).

@@ -7,17 +7,18 @@ each with eight ``fakeram_256x128`` macros, and runs on one clock, ``clk``, at
 900 ps at SS. Behaviour at the ports is specified in the Interface document,
 and the floorplan, clocking and power grid in the plan.
 
-The frozen top is the fourth round of timing ECO on the routed database of
-run top_route6, with a last stage of Vt swaps (run top_eco4). Its timing,
-clocks, IR drop, LVS and own checks pass, and its sign-off stays open only
-on the drc markers that the command reports inside the shards (see Release
-1.0). The top-level figures below are that run's unless another is named.
-
-These builds, and every figure below, come from the RTL before the credit
-rule was changed to use the eighth queue entry (design review D7). The
-ports, pin order, outline, clocking and power plan are unchanged by it. The
-present RTL is being built again from a clean checkout (run release1), and
-its views take the place of these once that build is signed off.
+The frozen top is the variant eco8 of run release1, the build of the
+present RTL from a clean checkout: seven rounds of timing ECO on the routed
+top, each ending with a stage of Vt swaps on the routed database, and a
+last Vt stage that keeps a 14 ps margin on the paths into the shards.
+Its timing, clocks, slew, IR drop, LVS and own checks pass, and its
+sign-off stays open only on the drc markers that the command reports inside
+the shards (see Release 1.0). The frozen shard is the timing ECO of the
+routed shard of the same run (variant eco). The top-level figures below are
+of run release1 unless another run is named; runs top_eco4 and top_kit4 are
+of the RTL before the credit rule was changed to use the eighth queue entry
+(design review D7), with the same ports, pin order, outline, clocking and
+power plan.
 
 Pins
 ----
@@ -50,12 +51,12 @@ The full tables are committed as ``doc/pins/mfib.csv`` and, for the
 partition, ``doc/pins/mfib_shard.csv``, whose signal pins are all on the east
 edge on M4. ``make doc-pins`` writes both from the final databases of the
 frozen builds, and sign-off compares each committed table with the one
-written from the layout it reads. They were equal in the sign-off of runs
-top_eco4, shard_route2 and shard_kit2.
+written from the layout it reads. They were equal in run release1's sign-off
+of the frozen shard, the kit shard and the frozen top.
 
 Signals route on M1 to M7 in the top and on M1 to M6 in the shards, and M8
-and M9 carry only the power mesh. The routing checks of runs top_eco4 and
-top_kit1 found no signal net above M7. The LEF abstract blocks each layer that the block
+and M9 carry only the power mesh. The routing check of run release1's
+frozen top found no signal wire on M8 or M9. The LEF abstract blocks each layer that the block
 occupies over its whole area, so chip signals must route around ``mfib``.
 
 Timing at the ports
@@ -90,17 +91,20 @@ on these paths must be clocked at about the same time as the port registers,
 so the chip's tree must reach ``clk`` ahead of them by this insertion delay.
 
 ========================================== ========= ========= =========
-Figure (run top_eco4)                      SS        TT        FF
+Figure (run release1, frozen top)          SS        TT        FF
 ========================================== ========= ========= =========
-mean clock arrival at the top's registers  541.8 ps  421.8 ps  354.9 ps
-worst port register off the mean           38.5 ps   34.2 ps   30.8 ps
+mean clock arrival at the top's registers  536.5 ps  418.2 ps  352.0 ps
+worst port register off the mean           36.4 ps   37.4 ps   36.7 ps
 ========================================== ========= ========= =========
 
-Run top_eco4 meets the output budgets with +252.9 ps of setup at SS
-(``res1_data[4]``) and +33.3 ps of hold at FF (``res3_data[10]``). The input
-budgets are met by only +0.06 ps of setup at SS, from ``req0_data[54]``
+The frozen top meets the output budgets with +242.2 ps of setup at SS
+(``scan_out[5]``; +305.1 ps at TT on ``req2_ready``) and +45.8 ps of hold at
+FF (``res3_data[25]``). Its worst setup path at SS (+5.59 ps) runs from a
+port register to pipe 0's hash, inside the block; at TT and FF the worst
+are the inputs (``req3_data[71]``, +154.7 ps and +227.5 ps). In run top_eco4
+the input budgets were met by only +0.06 ps at SS, from ``req0_data[54]``
 into pipe 0's shard select, so a pipeline block that delivers its request
-buses later than the 360 ps budget will miss there.
+buses later than the 360 ps budget may miss there.
 
 The Liberty abstract is written from the routed database with the clock
 propagated, so its arcs include the top's insertion delay and count from the
@@ -130,7 +134,7 @@ high, so ``req<p>_ready`` rises on all four pipes at edge ``R1 + 263``, where
 ``R1`` is the first edge that samples ``rst_n`` high. A beat can be accepted
 in the cycle after that edge, and this rise of ``ready`` is the pipeline
 block's only sign that initialisation has ended. The four-state simulation of
-run top_eco4's gate netlists passed with this timeline (the Interface
+run release1's gate netlists (frozen shard and top) passed with this timeline (the Interface
 document, section Reset, has the full rules).
 
 Configuration beats
@@ -177,12 +181,15 @@ cell delays, which leaves glitch power out.
 ================================================ ============= ============
 Figure (estimates, workload, TT)                 Value         Run
 ================================================ ============= ============
-power of the block, with 460.1 mW in the shards  504.7 mW      top_eco4
-power of one shard (49.0 mW of it in the SRAMs)  57.5 mW       shard_route2
-static drop in the shard, VDD and VSS            0.20%, 0.30%  shard_route2
-static drop in the top's grid, VDD and VSS       1.36%, 1.45%  top_eco4
-sum of both levels (``make check-ir-sum``)       1.75%         top_eco4
+power of the block, with 459.3 mW in the shards  504.7 mW      release1
+power of one shard (49.0 mW of it in the SRAMs)  57.4 mW       release1
+static drop in the shard, VDD and VSS            0.25%, 0.34%  release1
+static drop in the top's grid, VDD and VSS       1.40%, 1.20%  release1
+sum of both levels (``make check-ir-sum``)       1.74%         release1
 ================================================ ============= ============
+
+The release1 figures are of the frozen shard and of the frozen top's
+seventh round (its last stage changed three cells' flavour and no wire).
 
 Scan
 ----
@@ -190,7 +197,7 @@ Scan
 Every flip-flop is a scan flop. The top has eight chains from ``scan_in[s]``
 to ``scan_out[s]``, and chain ``s`` threads shard ``s``. The chains are
 stitched by location in the layout, so the RTL ties ``scan_out`` low and the
-chains exist only in the netlist. In run top_eco4 chains 0 to 6 hold 3,660
+chains exist only in the netlist. In run release1 (frozen top) chains 0 to 6 hold 3,660
 flops each and chain 7 holds 3,655. Chain 7 inverts, so its ``scan_out``
 gives the complement of what was shifted in. The scan flush of the run's
 netlists passed on all eight chains.
@@ -210,9 +217,10 @@ Hand-off views
 ``build/handoff/<variant>/<level>/``. It runs no flow and reads the final
 databases that ``make shard-eco``, ``make top-eco``, ``make shard-kit-eco``
 and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
-The frozen shard is the variant ``eco`` of the present flow. The views of
-the builds below were written when the frozen shard was the routed variant
-``base``, which needed no ECO then.
+In the present flow the frozen shard is the variant ``eco`` and the frozen
+top the variant ``eco8``. ``make handoff`` has not yet run on the builds of
+run release1. The views written so far are of the RTL before D7, when the
+frozen shard was the routed variant ``base``, which needed no ECO then:
 
 ===================== ============ ======= ================================
 Target                Level        Variant Build
@@ -251,28 +259,33 @@ builds the updated platform from the installed one. The kit ECO replaces each
 banned cell of the frozen database in place, by the next allowed drive or by
 the AO or OA gate of the same inputs with an inverter behind it. It then
 repairs timing under the raised capacitance and legalizes only the changed
-cells. The shard's ECO routes the changed nets incrementally. The top's
-first round routes every net again from a new global route, and three
-timing rounds follow on its own extraction, the last two routing only the
-nets that they change. The RTL, pins, pin order, outline
-and macro placement are kept, and the sign-off of run shard_kit2 found no
-change to the shard's pins, pin order or outline.
+cells. The shard's ECO routes the shard again from its guides (run
+release1; in run shard_kit2 it routed the changed nets incrementally). The
+top's first round routes every net again from a new global route, and
+timing rounds follow on its own extraction, the later ones routing only the
+nets that they change. The RTL, pins, pin order, outline and macro
+placement are kept, and the sign-off of the kit shard in runs shard_kit2
+and release1 found no change to the shard's pins, pin order or outline.
 
-============================= ================ ============
-Shard figure                  shard_route2     shard_kit2
-============================= ================ ============
-worst setup, SS               +27.5 ps (est.)  +9.9 ps
-hold, FF                      +6.0 ps          +4.6 ps
-drop, VDD and VSS (estimate)  0.20%, 0.30%     0.20%, 0.31%
-power (estimate)              57.5 mW          57.9 mW
-cells resized, added          n/a              4,537, 78
-cells moved, nets rerouted    n/a              2,452, 7,196
-banned cells left             n/a              0
-============================= ================ ============
+============================= =============== ============ ============ ============
+Shard figure                  shard_route2    shard_kit2   release1,    release1,
+                                                           frozen       kit
+============================= =============== ============ ============ ============
+worst setup, SS               +27.5 ps (est.) +9.9 ps      +13.1 ps     +17.9 ps
+hold, FF                      +6.0 ps         +4.6 ps      +5.0 ps      +4.5 ps
+drop, VDD and VSS (estimate)  0.20%, 0.30%    0.20%, 0.31% 0.25%, 0.34% 0.26%, 0.37%
+power (estimate)              57.5 mW         57.9 mW      57.4 mW      57.8 mW
+cells resized, added          n/a             4,537, 78    n/a          5,077, 97
+cells moved, nets rerouted    n/a             2,452, 7,196 n/a          2,817, all
+banned cells left             n/a             0            n/a          0
+============================= =============== ============ ============ ============
 
-The setup path of run shard_route2 ends at an SRAM input, hence the estimate.
+Runs shard_route2 and shard_kit2 are of the RTL before D7. The setup path
+of run shard_route2 ends at an SRAM input, hence the estimate.
 
-At the top the first round (run top_kit1) replaced 5,278 BUFx2 cells by
+The kit top of the present RTL has not been built to the end yet (see
+Release 1.0); the figures below are of the RTL before D7. At the top the
+first round (run top_kit1) replaced 5,278 BUFx2 cells by
 BUFx3 and 5,056 four-input gates, nearly all OAI22x1, by an OA gate and an
 inverter, and routed every net again. Three timing rounds on its own
 extraction (runs top_kit2 to top_kit4) closed it; sign-off judges the last,

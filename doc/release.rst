@@ -8,15 +8,13 @@ layouts. This document lists what the release contains, where its figures
 come from and what is still open. Release 1.0 is not yet made: the items
 under Open items keep it back.
 
-The RTL was changed after the builds below, so that every shard queue uses
-its eighth entry (design review D7). The builds and figures in this document
-are of the RTL before the change. Both levels are being built again from a
-clean checkout by ``make signoff`` (run release1), and that build will take
-their place. So far both shards of the new RTL give SIGNOFF PASS, with the
-release bars too, and the new frozen top (six ECO rounds) passes
-sign-off's timing and clock checks but has one slew pin over the limit on
-its scan-enable tree; its kit rounds, full sign-off and hand-off have not
-run.
+The RTL was changed so that every shard queue uses its eighth entry
+(design review D7), and both levels of the new RTL were built again from a
+clean checkout by ``make signoff`` (run release1). Both shards of the new
+RTL give SIGNOFF PASS, with the release bars too. The new frozen top
+passes every sign-off check but drc, which stays open on its 'tool:' row
+alone, and its own checks pass. The kit rounds of the new top have not run
+to the end, so the kit top below is still the one of the RTL before D7.
 
 Contents
 --------
@@ -31,14 +29,16 @@ notes describe.
 ============ ============ ======= ==================================== ===========
 Build        Level        Variant Made by                              Run
 ============ ============ ======= ==================================== ===========
-frozen shard mfib_shard   base    ``make shard-final``                 shard_route2
-frozen top   mfib         eco4    ``make top-final``, ``make top-eco`` top_eco4
-kit shard    mfib_shard   kit     ``make shard-kit-eco``               shard_kit2
-kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4
+frozen shard mfib_shard   eco     ``make shard-eco``                   release1
+frozen top   mfib         eco8    ``make top-final``, ``make top-eco`` release1
+kit shard    mfib_shard   kit     ``make shard-kit-eco``               release1
+kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4 (RTL
+                                                                       before D7)
 ============ ============ ======= ==================================== ===========
 
-``make handoff`` ran from a clean checkout of commit e4291ba, with the
-build folder of the runs above: every manifest gives that commit with no
+``make handoff`` has not run on the builds of run release1. It last ran
+from a clean checkout of commit e4291ba on the builds of the RTL before D7
+(runs shard_route2, top_eco4, shard_kit2 and top_kit4): every manifest gives that commit with no
 file changed in the work tree, and ``sha256sum -c`` passes on the kit top's.
 The views themselves were written from the same databases before (the kit
 top's at 66264e6's flow scripts), and the clean checkout found them current.
@@ -54,31 +54,28 @@ Sign-off
 ============ ============================ ========================================
 Build        Verdict                      Run and figures
 ============ ============================ ========================================
-frozen shard SIGNOFF PASS                 shard_route2, repeated at 45964c0:
-                                          +27.5 ps setup, +6.0 ps hold, 0.30% drop
-frozen top   open only on the M4.W.3      top_eco4: +0.06 ps setup, +4.3 ps hold,
-             'tool:' row                  no slew pin over, 1.36% and 1.45% drop,
-                                          clocks, LVS and own checks pass
-kit shard    SIGNOFF PASS                 shard_kit2, again at 0c3196f with its
-                                          pin table: +9.9 ps setup, +4.6 ps hold
-kit top      open only on the M4.W.3      top_kit4 at 66264e6: +4.61 ps setup,
-             'tool:' row                  +3.2 ps hold (SS), +5.1 ps (FF), no
-                                          slew pin over, 52.6 ps clock pin,
-                                          1.40% and 1.34% drop, 0 banned cells,
-                                          LVS and own checks pass
+frozen shard SIGNOFF PASS, and with       release1, b78ba9d: +13.1 ps setup at
+             ``--release``                SS, +5.0 ps hold at FF, 0.25% and 0.34%
+                                          drop
+frozen top   open only on the M4.W.3      release1, eco8 at e759b7b: +5.59 ps
+             'tool:' row                  setup, +5.15 ps hold, no slew pin
+                                          over, 36.4 ps port skew, 1.40% and
+                                          1.20% drop, LVS and own checks pass
+kit shard    SIGNOFF PASS, and with       release1, b78ba9d: +17.9 ps setup,
+             ``--release``                +4.5 ps hold, no banned cell
+kit top      not built on the present     top_kit4 at 66264e6, RTL before D7:
+             RTL                          open only on the M4.W.3 'tool:' row
 ============ ============================ ========================================
 
 The README's table of targets gives each figure with its run and commit.
-``signoff run --release`` gives SIGNOFF PASS for both shard builds (the
-frozen shard and its kit build, at commits 6515583 and 06e76b5). It has not run at the
-tops, where the drc row of the sign-off command stays open. The frozen top's
-sign-off of run top_eco4 was made in two parts: its routing check was killed
-by the memory limit while the kit ECO routed beside it, and was run again
-with drc and power alone. The kit top's sign-off of run top_kit4 was one
-whole run. No clean checkout has yet run ``make signoff`` through all four
-builds: it rebuilds both levels from synthesis, the top's four timing rounds
-and the kit top's four rounds, which takes longer than one working session
-on this machine.
+``signoff run --release`` has not run at the tops, where the drc row of the
+sign-off command stays open and would fail it. The frozen top's sign-off
+was one whole run (``make signoff-mfib``), after the first try of the
+seventh round's had been stopped by the machine's memory limit beside the
+kit top's route. run release1 is a clean clone's ``make signoff``, run in
+parts: it was stopped and started again after each fix, and the kit top's
+rounds were stopped when the frozen top changed (see the record of run
+release1).
 
 Open items
 ----------
@@ -87,16 +84,14 @@ Each item below keeps the release back, and each that sign-off judges stands
 in ``signoff/pending``.
 
 - The top's drc reads the SRAMs inside the shards' GDS as empty cells and
-  reports M4.W.3 markers on them (11,968 in run top_eco4, 12,076 in run
-  top_kit4, both again with the top's ``[[macro]]`` of the SRAM naming its
-  LEF and Liberty). This is a fault of the sign-off command at the top, and
-  the shard's own clean drc stands in. With it open, ``signoff run
-  --release`` cannot pass at either top.
-- No clean checkout has run ``make signoff`` through all four builds (see
-  Sign-off above).
-- The present RTL, which uses every shard queue's eighth entry (design
-  review D7), has no signed-off build yet. Run release1 builds it from a
-  clean checkout. Its routed shard missed setup at SS by 15 ps, and the
-  shard's timing ECO, whose route detoured a net of 75 loads, by 75 ps, so
-  the shard flow now limits fanout and the frozen shard is the ECO variant
-  (see the record of run release1).
+  reports M4.W.3 markers on them (11,806 in run release1's frozen top,
+  11,968 in run top_eco4, 12,076 in run top_kit4, the last two again with
+  the top's ``[[macro]]`` of the SRAM naming its LEF and Liberty). This is a
+  fault of the sign-off command at the top, and the shard's own clean drc
+  stands in. With it open, ``signoff run --release`` cannot pass at either
+  top.
+- The kit top of the present RTL: its rounds must run from the frozen top
+  (eco8) to the end (``make built-top-kit``), then its sign-off
+  (``make signoff-mfib_kit``), its own checks and its hand-off views.
+- No clean checkout has run ``make signoff`` through all four builds in
+  one go (see Sign-off above).

@@ -63,6 +63,8 @@ release1         top       3c1acc6  ECO        -22.5    -35.1    n/a   n/a      
 release1         top       3c1acc6  sign-off   +5.48    0        +3.8  n/a      0 / round 4; 1 slew pin, 46.2 ps port skew
 release1         top       33495df  ECO        n/a      n/a      -7.8  n/a      0 / round 5, 26 nets; 885 ps slew pin, its own Vt stage
 release1         top       0f195dc  sign-off   +5.55    0        +5.1  n/a      0 / round 6, frozen top; 1 slew pin (547 ps), 3 checks
+release1         top       5f457e6  sign-off   +5.59    0        +5.1  n/a      0 / round 7, scan-enable chain rerooted; OPEN (drc tool row), flat -0.68
+release1         top       e759b7b  sign-off   +5.59    0        +5.1  n/a      0 / 8,237, eco8 Vt stage, frozen top, OPEN (drc tool row)
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
 Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

@@ -287,10 +287,6 @@ port-register skew, SS   46.2 ps           36.5 ps           45 ps
 clock-pin slew, TT       55.4 ps           55.4 ps           60 ps
 ======================== ================= ================= ======================
 
-``runs/release1/routing.png`` is the sixth round's layout (cells and
-macros, written by ``flow/common/layout_image.tcl`` from its final
-database and reduced to a third).
-
 The pin is on the scan-enable tree. Traced back, its buffers run from the
 ``scan_en`` pin on the south edge up the spine, west through the row
 channel at y = 313 um, and from x = 124 um north across the shard row to
@@ -304,15 +300,206 @@ must give this branch buffers along the channels and the spine (or let
 the scan-enable tree follow them from placement on), and sign-off then
 runs in full.
 
+Seventh round (commits ca9a5ff to 5f457e6)
+------------------------------------------
+
+The seventh round (eco7) is now the frozen top. Before its repair,
+``eco_slew_reroot`` (``ECO_SLEW_REROOT = 1``, in ``eco_slew_pins.tcl``)
+takes each pin over ``ECO_VT_SLEW_PS`` whose driver lies across a shard,
+follows its chain of buffers that each drive one buffer up to the net that
+has other loads and down to the net with several loads, moves that last
+net's loads back to the chain's source, removes the chain, and builds a new
+chain of BUFx6f, one each 60 um, along the shortest path round the shards
+(a breadth-first search on a 2 um grid that keeps 1.5 um off each shard) to
+the point nearest the source and the last loads together. On the sixth
+round's extraction::
+
+    eco_slew_reroot: wire34292/A 547.42 ps, chain of 11 buffers from net23502 removed: load_slew33535 BUFx2_ASAP7_75t_L 90234 312930, ...
+    eco_slew_reroot: 4 buffers along a 208.0 um path round the blocks to 2 loads: reroot0_0_34414 (31.0, 311.0), reroot0_1_34413 (17.0, 357.0), reroot0_2_34412 (17.0, 417.0), reroot0_3_34411 (17.0, 445.0)
+    ECO: 4 cells added, 0 resized, 0 moved; 5 nets to route again
+
+The new branch runs west in the row channel at y = 313 um from
+``place23503`` and north in the west edge strip to the port registers of
+pipe 3 and the reset stage of pipe 3's strip, which the old one reached
+over the shard row, through the spine and back. No other cell changed: the
+slew, setup and hold repairs and the Vt stage found nothing to do, and the
+route of the 5 nets ended with no marker after four passes. The first
+try stopped in the estimate, since the chain's nets stayed in the block
+without pins (commit ccd69cf removes them after the whole chain).
+``signoff run --only slack,electrical,clocks`` on it (commit ccd69cf,
+the pending slew row still listed)::
+
+    FAIL  electrical   13 of 14 items passed, 135 s
+            fail pending/slew/*: nothing fails under the pending row mfib:electrical:slew/*: remove the row
+    PASS  slack        30 of 30 items passed, 135 s
+    PASS  clocks       10 of 10 items passed, 383 s
+    figures: period_ns=0.9 setup_slack_ns=0.005591 hold_slack_ns=0.005148
+
+with port-register skew at 37.4 ps and clock-pin slew at 55.4 ps at TT.
+The pending slew row went (commit 5f457e6).
+
+Frozen top sign-off (commit 5f457e6)
+------------------------------------
+
+``make signoff-mfib SIGNOFF_JOBS=5`` (``signoff run --record``) on the
+seventh round. The first try was stopped by the machine's memory limit in
+its drc, beside the kit top's first route; the second ran whole::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 4 items passed, 5069 s
+            fail rule/M4.W.3: 11806 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    SIGNOFF OPEN mfib (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+======================== ================= ================= ======================
+Figure                   fourth round      seventh round     limit
+======================== ================= ================= ======================
+setup, SS                +5.48 ps          +5.59 ps          at least 0
+hold, SS and FF          +4.61, +3.83 ps   +5.70, +5.15 ps   at least 0
+slew pins over, SS       1 (741 ps)        0 (worst 304.6)   320 ps
+capacitance, SS          11.9 fF (worst)   11.9 fF (worst)   23.0 fF
+port-register skew       46.2 ps (SS)      36.4, 37.4,       45 ps
+                                           36.7 ps (SS, TT,
+                                           FF)
+clock-pin slew, TT       55.4 ps           55.4 ps           60 ps
+static drop, VDD, VSS    1.40%, 1.20%      1.40%, 1.20%      2.0% (top's share)
+power, workload, TT      504.7 mW          504.7 mW          none (an estimate)
+LVS                      clean             clean, 0 opens    clean
+mutants (all, control)   96.7%, 90%        96.7%, 90%        85%, 70%
+drc M4.W.3 ('tool:')     11,806            11,806            open row
+======================== ================= ================= ======================
+
+Every power and IR figure rests on the SRAM's typical-only model and is an
+estimate. The M4.W.3 markers are the same 11,806 as in the fourth round,
+all inside the shards, on the row that ``signoff/pending`` lists as a fault
+of the command; every other check passes, so the frozen top is open on that
+row alone.
+
+Own checks on the seventh round
+-------------------------------
+
+``make -k own-checks`` with the sign-off runs of the frozen shard and of the
+seventh round (``CHECK_SHARD_SIGNOFF``, ``CHECK_TOP_SIGNOFF``): scan flush
+and four-state runs passed at both levels, and so did clocks (55.4 ps at
+TT), the SLVT share (3.20% of all cells) and the IR sum (1.737%, an
+estimate). Flat timing failed in one of its eight sessions::
+
+    flat   func   slow          -0.68          -0.68       1       5.70           0.00       0       0  FAIL (setup)
+    CHECK FLAT TIMING FAIL: 7 of 8 sessions pass
+
+    Startpoint: u_request_xbar/lane0_data[28]$_DFF_P_
+    Endpoint: u_shard7/u_queue/head_write[36]$_DFF_P_
+         1   19.26  130.94   74.46  956.71 ^ wire34367/Y (BUFx2_ASAP7_75t_L)
+         2   16.22   97.73  103.48 1060.19 ^ place18543/Y (BUFx2_ASAP7_75t_SL)
+                                     -0.68   slack (VIOLATED)
+
+The top, timed through the shard's views, read this path at +6.6 ps, above
+the ECO's 5 ps margin, so no stage touched it; flat timing reads it 7.3 ps
+worse, within the 8.2 ps by which design review D4 found the two apart on
+paths into a shard. The fix is a margin on those paths that covers that
+difference.
+
+Vt stage on the paths into the shards (commit e759b7b)
+------------------------------------------------------
+
+The variant eco8, now the frozen top, is the Vt stage alone
+(``eco_data_vt.tcl``) on the seventh round's routed database, with
+``ECO_BLOCK_INPUT_MARGIN = 14``: every path that ends at an input pin of a
+shard and has less than 14 ps of setup takes SLVT swaps on its slowest
+stages, with hold in view, as the setup margin does for every path. No
+wire changes, so the seventh round's extraction stands::
+
+    eco_data_vt.tcl: 0 endpoints within 5 ps of setup
+    eco_data_vt.tcl: path from u_request_xbar/lane0_data[28]$_DFF_P_, 6.6 ps, 7 data stages
+    eco_data_vt.tcl: path from u_request_xbar/lane0_write[27]$_DFF_P_, 8.8 ps, 4 data stages
+    eco_data_vt.tcl: path from u_request_xbar/lane0_data[7]$_DFF_P_, 10.4 ps, 6 data stages
+    eco_data_vt.tcl: path from u_request_xbar/lane0_write[29]$_DFF_P_, 12.1 ps, 5 data stages
+    eco_data_vt.tcl: path from u_request_xbar/lane0_data[5]$_DFF_P_, 13.9 ps, 5 data stages
+    eco_data_vt.tcl: 5 paths into 3520 block input pins within 14 ps of setup
+    eco_data_vt.tcl: wire34367 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+    eco_data_vt.tcl: place18391 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+    eco_data_vt.tcl: place21035 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+
+Flat timing of its netlist, on the seventh round's sign-off parasitics
+(same wires), before its own sign-off::
+
+    flat   func   slow           0.94           0.00       0       5.70           0.00       0       0  PASS
+    flat   func   fast         227.48           0.00       0       4.99           0.00       0       0  PASS
+
+The worst flat path at SS is now ``lane0_write[27]`` into ``u_shard7``'s
+queue at +0.94 ps, as before the stage.
+
+``runs/release1/routing.png`` is eco8's layout (cells and macros, written
+by ``flow/common/layout_image.tcl`` from its final database at a resolution
+of 0.25 and reduced to a third with 16 colours).
+
+Frozen top sign-off, eco8 (commit e759b7b)
+------------------------------------------
+
+``make signoff-mfib SIGNOFF_JOBS=14`` (``signoff run --record``) on eco8,
+the frozen top, in one run of 58 minutes, beside the kit top's first round::
+
+    PASS  electrical   13 of 13 items passed, 341 s
+    PASS  slack        30 of 30 items passed, 344 s
+    PASS  clocks       10 of 10 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 827 s
+    PASS  ir           2 of 2 items passed, 937 s
+    PASS  routing      6 of 6 items passed, 1691 s
+    OPEN  drc          3 of 4 items passed, 3343 s
+    SIGNOFF OPEN mfib (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+Its figures are the seventh round's in the table above (+5.59 ps setup at
+SS, +5.70 and +5.15 ps hold at SS and FF, no slew pin over, 36.4 ps port
+skew at SS, 55.4 ps clock-pin slew at TT, 1.40% and 1.20% drop, 11,806
+M4.W.3 markers on the 'tool:' row), with 504.69 mW of power: the three
+swaps left every slack figure that sign-off reports as it was, since the
+paths that they speed up are not the worst through the views.
+runs/signoff.csv holds this run's figures for ``mfib``.
+
+Own checks on eco8
+------------------
+
+``make -k own-checks`` with the sign-off runs of the frozen shard and of
+eco8: every check passed::
+
+    SCAN FLUSH PASS (shard: 1 chain of 2,549 flops; top: 8 chains, 29,275 flops, 29,797 bits compared)
+    XSTATE PASS (shard and top)
+    flat   func   slow           0.94           0.00       0       5.70           0.00       0       0  PASS
+    flat   func   fast         227.48           0.00       0       4.99           0.00       0       0  PASS
+    CHECK FLAT TIMING PASS
+    CHECK CLOCKS PASS (clock-pin slew 55.4 ps at TT flat, each clock gate's lead listed)
+    whole (mfib + 8 x mfib_shard)        219688   105585   107079     7024    3.20    2.74        0  PASS
+    sum            1.737%
+    CHECK IR SUM PASS
+
+Kit rounds on the seventh round (stopped)
+-----------------------------------------
+
+``make built-top-kit TOP_NUM_CORES=10`` ran beside the frozen top's
+sign-off, on the seventh round as the frozen top. Its first round replaced
+5,337 cells by the next drive and 5,040 four-input cells, added 5,315,
+resized 10,455 and moved 3,145 cells, and routed every net from its guides
+with no marker; the flow's report then read -22.2 ps of setup at SS. The
+second round (347 cells added, 33 resized, 6 moved, 764 changed nets,
+every net routed from the guides, no marker) read -2.65 ps, and its Vt
+stage swapped 53 cells to SLVT and gave 20 a slower flavour for hold. The
+third round was stopped in its route when the flat-timing miss above made
+the frozen top change: a kit build must start from the frozen top, so the
+kit rounds run again from eco8. None of these was judged by sign-off.
+
 Not run or not checked
 ----------------------
 
 No full sign-off run was made of the fifth or the sixth round; the sixth
-had only the three checks above. The kit rounds of the top, the top's own
-checks, flat timing, ``make handoff`` and ``signoff run --release`` at the
-top have not run on the new RTL. The kit round started once beside the
-fifth round's sign-off and was stopped with it, since the frozen top was
-about to change. runs/signoff.csv keeps the top figures of the RTL
-before D7 (runs top_eco4 and top_kit4), since the fourth round's recorded
-run failed and its figures were not kept.
-
+had only the three checks above. The kit rounds of the top from eco8 were
+started beside eco8's sign-off and stopped in the first round's detailed
+route, to leave no run going when these records were written: the kit top
+of the new RTL has no finished round, sign-off, own checks or views yet. ``make handoff`` and ``signoff run
+--release`` at the top have not run on the new RTL. runs/signoff.csv holds
+eco8's figures for ``mfib`` and the kit top's of the RTL before D7 (run
+top_kit4) for ``mfib_kit``.

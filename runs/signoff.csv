@@ -1,19 +1,19 @@
 name,figure,value
 mfib,bench_hot_shard_lookups_per_cycle,1
-mfib,bench_uniform_lookups_per_cycle,3.9995
-mfib,cell_area_um2,8222.77
+mfib,bench_uniform_lookups_per_cycle,4
+mfib,cell_area_um2,8236.94
 mfib,core_area_um2,307441
 mfib,die_area_um2,307441
 mfib,excepted_endpoints,4
 mfib,exceptions,6
-mfib,hold_slack_ns,0.004332
+mfib,hold_slack_ns,0.005148
 mfib,max_delays_ns,0.9
 mfib,period_ns,0.9
-mfib,power_mw,504.704
-mfib,setup_slack_ns,6.4e-05
-mfib,synth_cells,35033
+mfib,power_mw,504.694
+mfib,setup_slack_ns,0.005591
+mfib,synth_cells,34971
 mfib,timed_endpoints,43044
-mfib,wire_length_um,1.02477e+06
+mfib,wire_length_um,1.0141e+06
 mfib_kit,bench_hot_shard_lookups_per_cycle,1
 mfib_kit,bench_uniform_lookups_per_cycle,3.9995
 mfib_kit,cell_area_um2,8622.71
