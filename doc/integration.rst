@@ -218,17 +218,19 @@ Hand-off views
 databases that ``make shard-eco``, ``make top-eco``, ``make shard-kit-eco``
 and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
 In the present flow the frozen shard is the variant ``eco`` and the frozen
-top the variant ``eco8``. ``make handoff`` has not yet run on the builds of
-run release1. The views written so far are of the RTL before D7, when the
-frozen shard was the routed variant ``base``, which needed no ECO then:
+top the variant ``eco8``. Three of the four sets were written from the
+builds of run release1 in its clean clone at commit 7bcf47f (every
+manifest names that commit with 0 files changed, and ``sha256sum -c``
+passes on each); the kit top's set is still the one of the RTL before D7:
 
 ===================== ============ ======= ================================
 Target                Level        Variant Build
 ===================== ============ ======= ================================
-``handoff-shard``     mfib_shard   base    frozen shard, run shard_route2
-``handoff-top``       mfib         eco4    frozen top, run top_eco4
-``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, shard_kit2
+``handoff-shard``     mfib_shard   eco     frozen shard, run release1
+``handoff-top``       mfib         eco8    frozen top, run release1
+``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, release1
 ``handoff-top-kit``   mfib         kit4    kit ECO on the top, top_kit4
+                                           (RTL before D7)
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the
@@ -245,7 +247,7 @@ first line gives the commit and the number of files changed in the work tree
 (0 for a build from a clean checkout), and its second line the source of the
 SPEF. The checksums below them are checked in the folder with::
 
-    cd build/handoff/eco4/mfib
+    cd build/handoff/eco8/mfib
     head -2 manifest.sha256
     sha256sum -c manifest.sha256
 

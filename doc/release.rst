@@ -36,9 +36,13 @@ kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4 
                                                                        before D7)
 ============ ============ ======= ==================================== ===========
 
-``make handoff`` has not run on the builds of run release1. It last ran
-from a clean checkout of commit e4291ba on the builds of the RTL before D7
-(runs shard_route2, top_eco4, shard_kit2 and top_kit4): every manifest gives that commit with no
+``make handoff-shard handoff-top handoff-shard-kit`` wrote the views of the
+frozen shard, the frozen top and the kit shard of run release1 in its clean
+clone at commit 7bcf47f: each manifest gives that commit with 0 files
+changed, and ``sha256sum -c`` passes on each. The kit top's views are of
+the RTL before D7. ``make handoff`` last ran whole from a clean checkout of
+commit e4291ba on the builds of the RTL before D7 (runs shard_route2,
+top_eco4, shard_kit2 and top_kit4): every manifest gives that commit with no
 file changed in the work tree, and ``sha256sum -c`` passes on the kit top's.
 The views themselves were written from the same databases before (the kit
 top's at 66264e6's flow scripts), and the clean checkout found them current.
@@ -92,6 +96,7 @@ in ``signoff/pending``.
   top.
 - The kit top of the present RTL: its rounds must run from the frozen top
   (eco8) to the end (``make built-top-kit``), then its sign-off
-  (``make signoff-mfib_kit``), its own checks and its hand-off views.
+  (``make signoff-mfib_kit``), its own checks and its hand-off views
+  (``make handoff-top-kit``).
 - No clean checkout has run ``make signoff`` through all four builds in
   one go (see Sign-off above).

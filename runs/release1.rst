@@ -499,7 +499,10 @@ No full sign-off run was made of the fifth or the sixth round; the sixth
 had only the three checks above. The kit rounds of the top from eco8 were
 started beside eco8's sign-off and stopped in the first round's detailed
 route, to leave no run going when these records were written: the kit top
-of the new RTL has no finished round, sign-off, own checks or views yet. ``make handoff`` and ``signoff run
---release`` at the top have not run on the new RTL. runs/signoff.csv holds
+of the new RTL has no finished round, sign-off, own checks or views yet.
+``signoff run --release`` at the top has not run on the new RTL.
+``make handoff-shard handoff-top handoff-shard-kit`` wrote the views of the
+other three builds in the clone at commit 7bcf47f (``sha256sum -c`` passes
+on each manifest). runs/signoff.csv holds
 eco8's figures for ``mfib`` and the kit top's of the RTL before D7 (run
 top_kit4) for ``mfib_kit``.
