@@ -305,13 +305,16 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 # nets that it changes, keeping every other wire (ECO_ROUTE_ALL = 0). It
 # left one pin over the slew limit, at the end of a 118 um wire from an SLVT
 # buffer, which the fourth round (kit4) splits with a buffer half-way
-# (ECO_SLEW_PINS, run top_kit3).
+# (ECO_SLEW_PINS, run top_kit3). In run release1 the kit capacitance left a
+# clock branch over the limit after the second round (wire23846/A, 352 ps at
+# SS), which only ECO_SLEW_PINS mends on a clock net, so the third round
+# splits slow pins too and the fourth repairs what the split moves.
 TOP_KIT = kit4
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
 ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
 top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
 	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(TOP_ECO_SLEW) $(TOP_ECO_REROOT) $(3)
-ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2)
+ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2,ECO_SLEW_PINS=1)
 ORFS_TOP_KIT4 = $(call top_kit_round,kit4,kit3,ECO_SLEW_PINS=1)
 
 .PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit3 top-kit4 top-kit-except

@@ -25,6 +25,12 @@ proc slow_pin_listing {name} {
 # the slow corner gets a buffer of ECO_SLEW_PIN_CELL half-way between its
 # driver and itself, which halves each wire's length. A pin on a net of
 # several loads keeps its net's other loads on the driver's side.
+# A clock pin whose driver lies across a shard gets a buffer of its driver's
+# cell at the middle of the shortest path round the shards instead, since
+# the straight middle lies over the shard: in run release1's kit build,
+# wire23846/A of a clock branch to one reset register read 352 ps at SS at
+# the end of 276 um from a BUFx24 that the kit's capacitance had left with
+# no larger size.
 proc eco_slew_pins {} {
     set block [ord::get_db_block]
     if {[[ord::get_db] findMaster $::env(ECO_SLEW_PIN_CELL)] eq "NULL"} {
@@ -44,15 +50,27 @@ proc eco_slew_pins {} {
             puts "eco_slew_pins: $name $slew ps has no driving pin (a port), left"
             continue
         }
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] xa ya
+        set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        lassign [$driver_inst getLocation] xa ya
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] xb yb
         set x [ord::dbu_to_microns [expr {($xa + $xb) / 2}]]
         set y [ord::dbu_to_microns [expr {($ya + $yb) / 2}]]
+        set cell $::env(ECO_SLEW_PIN_CELL)
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getSigType] eq "CLOCK" && [line_meets_block $block $xa $ya $xb $yb]} {
+            set middle [reroot_middle $block $xa $ya $xb $yb]
+            if {$middle eq ""} {
+                puts "eco_slew_pins: $name $slew ps on clock net [$net getName]: no path round the blocks, left"
+                continue
+            }
+            lassign $middle x y
+            set cell [[$driver_inst getMaster] getName]
+        }
         set buffer_name "slewpin_$inserted"
-        insert_buffer -buffer_cell $::env(ECO_SLEW_PIN_CELL) -load_pins [list $pin] \
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
             -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-        puts [format "eco_slew_pins: %s %s ps, driven by %s: %s at (%.1f, %.1f)" \
-            $name $slew [get_full_name $driver] $buffer_name $x $y]
+        puts [format "eco_slew_pins: %s %s ps, driven by %s: %s %s at (%.1f, %.1f)" \
+            $name $slew [get_full_name $driver] $cell $buffer_name $x $y]
         incr inserted
     }
     puts "eco_slew_pins: $inserted buffers inserted"
@@ -67,7 +85,9 @@ proc eco_slew_pins {} {
 # the fifth round had added a second BUFx2 beside the first. Before the
 # repair, each buffer that drives an input pin slower than ECO_VT_SLEW_PS on
 # the extraction, across a block that the line between them meets, takes
-# ECO_SLEW_DRIVER_CELL in its flavour (ECO_SLEW_DRIVERS = 1).
+# ECO_SLEW_DRIVER_CELL in its flavour (ECO_SLEW_DRIVERS = 1). Clock nets are
+# left to eco_slew_pins, because their drivers are sized for the tree and
+# may be larger than that cell (a BUFx24 in run release1's kit build).
 proc line_meets_block {block xa ya xb yb} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -100,6 +120,9 @@ proc eco_slew_drivers {} {
         }
         set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set old [[$driver_inst getMaster] getName]
+        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
         if {[dict exists $resized [$driver_inst getName]] || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(SL|L|R)$} $old -> flavour]} {
             continue
         }
@@ -136,7 +159,10 @@ proc eco_slew_drivers {} {
 # ECO_SLEW_REROOT_CELL buffers, one each ECO_SLEW_REROOT_STEP um, follows the
 # shortest path round the blocks (a search on a 2 um grid that keeps
 # ECO_SLEW_REROOT_MARGIN um off each block) to the point that is nearest to
-# the chain's source and its last loads together.
+# the chain's source and its last loads together. A chain on a clock net is
+# left, since its buffers are the clock tree's: in run release1's kit build
+# this step took out a tree buffer and two below it on the branch to one
+# reset register, which the kit build must keep.
 proc reroot_free_grid {block margin} {
     set die [$block getDieArea]
     set pitch [ord::microns_to_dbu 2.0]
@@ -228,6 +254,28 @@ proc reroot_search {grid start} {
     return [list $dist $parent]
 }
 
+# The middle of the shortest path round the blocks between two points, in
+# um, or an empty list when there is none
+proc reroot_middle {block xa ya xb yb} {
+    set grid [reroot_free_grid $block $::env(ECO_SLEW_REROOT_MARGIN)]
+    set nx [dict get $grid nx]
+    set pitch [dict get $grid pitch]
+    lassign [reroot_search $grid [reroot_cell $grid $xa $ya]] dist parent
+    lassign [reroot_cell $grid $xb $yb] i j
+    set c [expr {$j * $nx + $i}]
+    if {[lindex $dist $c] < 0} {
+        return {}
+    }
+    set path {}
+    for {} {$c >= 0} {set c [lindex $parent $c]} {
+        lappend path $c
+    }
+    set c [lindex $path [expr {[llength $path] / 2}]]
+    set x [expr {[dict get $grid x0] + ($c % $nx) * $pitch + $pitch / 2}]
+    set y [expr {[dict get $grid y0] + ($c / $nx) * $pitch + $pitch / 2}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 proc reroot_is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -288,6 +336,10 @@ proc eco_slew_reroot {} {
         set net [[reroot_input $inst] getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco_slew_reroot: $name $slew ps on clock net [$net getName], left"
             continue
         }
         lassign [[$driver getInst] getLocation] xa ya
@@ -408,7 +460,9 @@ proc eco_slew_reroot {} {
             insert_buffer -buffer_cell $cell -load_pins $loads \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name $buffer_name -net_name ${buffer_name}_net
-            set made [lindex [get_cells ${buffer_name}*] 0]
+            # The new buffer drives the loads' net. A name pattern would also
+            # match an earlier round's buffers of the same name.
+            set made [get_cells [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst] getName]]
             set loads [get_pins -of_objects $made -filter "direction==input"]
             lappend where [format "%s (%.1f, %.1f)" [get_full_name $made] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr added
