@@ -255,19 +255,32 @@ proc reroot_search {grid start} {
 }
 
 # The middle of the shortest path round the blocks between two points, in
-# um, or an empty list when there is none
+# um, or an empty list when there is none. Both ends are searched from, since
+# either may lie in a block's margin (a buffer at a shard's edge).
 proc reroot_middle {block xa ya xb yb} {
     set grid [reroot_free_grid $block $::env(ECO_SLEW_REROOT_MARGIN)]
     set nx [dict get $grid nx]
     set pitch [dict get $grid pitch]
-    lassign [reroot_search $grid [reroot_cell $grid $xa $ya]] dist parent
-    lassign [reroot_cell $grid $xb $yb] i j
-    set c [expr {$j * $nx + $i}]
-    if {[lindex $dist $c] < 0} {
+    lassign [reroot_search $grid [reroot_cell $grid $xa $ya]] dist_a parent_a
+    lassign [reroot_search $grid [reroot_cell $grid $xb $yb]] dist_b parent_b
+    set best -1
+    set best_cost -1
+    set n 0
+    foreach a $dist_a b $dist_b {
+        if {$a >= 0 && $b >= 0 && ($best_cost < 0 || $a + $b < $best_cost)} {
+            set best $n
+            set best_cost [expr {$a + $b}]
+        }
+        incr n
+    }
+    if {$best < 0} {
         return {}
     }
     set path {}
-    for {} {$c >= 0} {set c [lindex $parent $c]} {
+    for {set c $best} {$c >= 0} {set c [lindex $parent_a $c]} {
+        set path [linsert $path 0 $c]
+    }
+    for {set c [lindex $parent_b $best]} {$c >= 0} {set c [lindex $parent_b $c]} {
         lappend path $c
     }
     set c [lindex $path [expr {[llength $path] / 2}]]
