@@ -308,16 +308,23 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 # (ECO_SLEW_PINS, run top_kit3). In run release1 the kit capacitance left a
 # clock branch over the limit after the second round (wire23846/A, 352 ps at
 # SS), which only ECO_SLEW_PINS mends on a clock net, so the third round
-# splits slow pins too and the fourth repairs what the split moves.
-TOP_KIT = kit4
+# splits slow pins too and the fourth repairs what the split moves. The
+# fourth left two pins over the limit in sign-off (u_port0/_2021_/A, 390 ps
+# at SS, at the end of a 158 um net round a shard whose buffer repair_design
+# had put beside its driver, and place18509/A, 352 ps, on a 192 um net that
+# a hold buffer had joined). The fifth round (kit5) splits each pin over
+# ECO_VT_SLEW_PS on the extraction at the middle of its path round the
+# shards, with no repair_design before it (ECO_REPAIR_DESIGN = 0).
+TOP_KIT = kit5
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
 ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
 top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
 	ECO_CLOCK_DRIVERS=1 ECO_HOLD_PINS=1 ECO_ROUTE_ALL=0 $(TOP_ECO_SLEW) $(TOP_ECO_REROOT) $(3)
 ORFS_TOP_KIT3 = $(call top_kit_round,kit3,kit2,ECO_SLEW_PINS=1)
 ORFS_TOP_KIT4 = $(call top_kit_round,kit4,kit3,ECO_SLEW_PINS=1)
+ORFS_TOP_KIT5 = $(call top_kit_round,kit5,kit4,ECO_SLEW_PINS=1 ECO_SLEW_PIN_ROUND=1 ECO_REPAIR_DESIGN=0)
 
-.PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit3 top-kit4 top-kit-except
+.PHONY: top-kit-views top-kit-eco top-kit-reroute top-kit2 top-kit3 top-kit4 top-kit5 top-kit-except
 top-kit-views:
 	$(MAKE) --no-print-directory TOP_VIEWS=$(TOP_KIT_VIEWS) SHARD_RESULTS=$(SHARD_KIT_RESULTS) top-views
 
@@ -343,6 +350,10 @@ $(call top_round_done,kit3): $(call top_round_done,kit2)
 
 $(call top_round_done,kit4): $(call top_round_done,kit3)
 	$(MAKE) --no-print-directory top-kit4
+	touch $@
+
+$(call top_round_done,kit5): $(call top_round_done,kit4)
+	$(MAKE) --no-print-directory top-kit5
 	touch $@
 
 # The kit ECO's route again, from its database saved before the route, and
@@ -372,6 +383,9 @@ top-kit3:
 
 top-kit4:
 	$(call top_kit_later,$(ORFS_TOP_KIT4),kit4)
+
+top-kit5:
+	$(call top_kit_later,$(ORFS_TOP_KIT5),kit5)
 	$(MAKE) --no-print-directory top-kit-except
 
 # Except list of the kit top's frozen placement: every cell of the frozen top

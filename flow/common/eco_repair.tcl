@@ -20,9 +20,15 @@ if {[info exists ::env(ECO_SLEW_DRIVERS)] && $::env(ECO_SLEW_DRIVERS)} {
     source [file join [file dirname [info script]] eco_slew_pins.tcl]
     eco_slew_drivers
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-if {$estimate_new_nets} {
-    eco_read_parasitics
+# ECO_REPAIR_DESIGN = 0 leaves the slow pins to eco_slew_pins: in run
+# release1's fourth kit round, repair_design put its buffer 16 um from the
+# driver of a 158 um net round a shard, legalization moved it out of the
+# shard, and the pin read 390 ps at SS after the route.
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    if {$estimate_new_nets} {
+        eco_read_parasitics
+    }
 }
 # Buffers half-way along the wires that repair_design leaves
 # (ECO_SLEW_PINS = 1)

@@ -30,7 +30,9 @@ proc slow_pin_listing {name} {
 # the straight middle lies over the shard: in run release1's kit build,
 # wire23846/A of a clock branch to one reset register read 352 ps at SS at
 # the end of 276 um from a BUFx24 that the kit's capacitance had left with
-# no larger size.
+# no larger size. With ECO_SLEW_PIN_ROUND = 1 every pin whose driver lies
+# across a shard gets its buffer there too, of ECO_SLEW_PIN_CELL on a data
+# net.
 proc eco_slew_pins {} {
     set block [ord::get_db_block]
     if {[[ord::get_db] findMaster $::env(ECO_SLEW_PIN_CELL)] eq "NULL"} {
@@ -57,14 +59,18 @@ proc eco_slew_pins {} {
         set y [ord::dbu_to_microns [expr {($ya + $yb) / 2}]]
         set cell $::env(ECO_SLEW_PIN_CELL)
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {[$net getSigType] eq "CLOCK" && [line_meets_block $block $xa $ya $xb $yb]} {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set round [expr {$clock || ([info exists ::env(ECO_SLEW_PIN_ROUND)] && $::env(ECO_SLEW_PIN_ROUND))}]
+        if {$round && [line_meets_block $block $xa $ya $xb $yb]} {
             set middle [reroot_middle $block $xa $ya $xb $yb]
             if {$middle eq ""} {
-                puts "eco_slew_pins: $name $slew ps on clock net [$net getName]: no path round the blocks, left"
+                puts "eco_slew_pins: $name $slew ps on net [$net getName]: no path round the blocks, left"
                 continue
             }
             lassign $middle x y
-            set cell [[$driver_inst getMaster] getName]
+            if {$clock} {
+                set cell [[$driver_inst getMaster] getName]
+            }
         }
         set buffer_name "slewpin_$inserted"
         insert_buffer -buffer_cell $cell -load_pins [list $pin] \
