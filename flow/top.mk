@@ -314,8 +314,12 @@ ORFS_TOP_KIT = $(MAKE) -C $(TOP_FLOW_HOME) \
 # had put beside its driver, and place18509/A, 352 ps, on a 192 um net that
 # a hold buffer had joined). The fifth round (kit5) splits each pin over
 # ECO_VT_SLEW_PS on the extraction at the middle of its path round the
-# shards, with no repair_design before it (ECO_REPAIR_DESIGN = 0).
-TOP_KIT = kit5
+# shards, with no repair_design before it (ECO_REPAIR_DESIGN = 0). Flat
+# timing of kit5 then read -0.05 ps at SS on a lane path into u_shard3's
+# queue, which the views read above the 5 ps margin, as on the frozen
+# top's seventh round, so kit6 is the same Vt stage as eco8 on kit5's
+# routed database, with TOP_BLOCK_INPUT_MARGIN on the paths into the shards.
+TOP_KIT = kit6
 ORFS_TOP_KIT1 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit ECO_SOURCE_VARIANT=$(TOP_KIT_SOURCE) ECO_GLOBAL_ROUTE_ALL=1
 ORFS_TOP_KIT2 = $(ORFS_TOP_KIT) FLOW_VARIANT=kit2 ECO_SOURCE_VARIANT=kit ECO_PORT_BUDGETS_EXTRACTED=1
 top_kit_round = $(ORFS_TOP_KIT) FLOW_VARIANT=$(1) ECO_SOURCE_VARIANT=$(2) ECO_PORT_BUDGETS_EXTRACTED=1 \
@@ -356,6 +360,17 @@ $(call top_round_done,kit5): $(call top_round_done,kit4)
 	$(MAKE) --no-print-directory top-kit5
 	touch $@
 
+$(call top_round_done,kit6): $(call top_round_done,kit5)
+	mkdir -p $(call top_variant_results,kit6)
+	cp $(call top_variant_results,kit5)/6_1_fill.odb $(call top_variant_results,kit5)/6_1_fill.sdc \
+		$(call top_variant_results,kit6)/
+	$(ORFS_TOP_KIT) FLOW_VARIANT=kit6 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt \
+		ECO_BLOCK_INPUT_MARGIN=$(TOP_BLOCK_INPUT_MARGIN) run
+	$(ORFS_TOP_KIT) FLOW_VARIANT=kit6 do-6_report do-gds
+	cp $(call top_variant_results,kit6)/6_1_fill.sdc $(call top_variant_results,kit6)/6_final.sdc
+	$(MAKE) --no-print-directory top-kit-except
+	touch $@
+
 # The kit ECO's route again, from its database saved before the route, and
 # the stages after it (run top_kit1)
 top-kit-reroute:
@@ -386,7 +401,6 @@ top-kit4:
 
 top-kit5:
 	$(call top_kit_later,$(ORFS_TOP_KIT5),kit5)
-	$(MAKE) --no-print-directory top-kit-except
 
 # Except list of the kit top's frozen placement: every cell of the frozen top
 # that the rounds moved, under the first round's rule or as resized or
