@@ -6,7 +6,7 @@ include = ["signoff/mfib.limits.toml", "signoff/mfib.settings.toml",
 top_build = "build/flow_top"
 shard_build = "build/flow/mfib_shard"
 # The kit top's last round (TOP_KIT in flow/top.mk)
-top_kit = "kit5"
+top_kit = "kit6"
 
 # The ECO starts from the frozen top, whose netlist goes back to the base
 # variant's synthesis, so its netlist is proved against that synthesis.
