@@ -252,14 +252,20 @@ $(call top_round_done,eco7): $(call top_round_done,eco6)
 	$(call top_eco_vt_finish,eco7)
 	touch $@
 
-$(call top_round_done,eco8): $(call top_round_done,eco7)
-	mkdir -p $(call top_variant_results,eco8)
-	cp $(call top_variant_results,eco7)/6_1_fill.odb $(call top_variant_results,eco7)/6_1_fill.sdc \
-		$(call top_variant_results,eco8)/
-	$(ORFS_TOP) FLOW_VARIANT=eco8 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt \
+# A Vt stage alone on a round's routed database, with the margin on the
+# paths into the shards: flow command, source variant, new variant
+define top_block_input_vt
+	mkdir -p $(call top_variant_results,$(3))
+	cp $(call top_variant_results,$(2))/6_1_fill.odb $(call top_variant_results,$(2))/6_1_fill.sdc \
+		$(call top_variant_results,$(3))/
+	$(1) FLOW_VARIANT=$(3) RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt \
 		ECO_BLOCK_INPUT_MARGIN=$(TOP_BLOCK_INPUT_MARGIN) run
-	$(ORFS_TOP) FLOW_VARIANT=eco8 do-6_report do-gds
-	cp $(call top_variant_results,eco8)/6_1_fill.sdc $(call top_variant_results,eco8)/6_final.sdc
+	$(1) FLOW_VARIANT=$(3) do-6_report do-gds
+	cp $(call top_variant_results,$(3))/6_1_fill.sdc $(call top_variant_results,$(3))/6_final.sdc
+endef
+
+$(call top_round_done,eco8): $(call top_round_done,eco7)
+	$(call top_block_input_vt,$(ORFS_TOP),eco7,eco8)
 	touch $@
 
 # Kit update as an ECO on the frozen top
@@ -361,13 +367,7 @@ $(call top_round_done,kit5): $(call top_round_done,kit4)
 	touch $@
 
 $(call top_round_done,kit6): $(call top_round_done,kit5)
-	mkdir -p $(call top_variant_results,kit6)
-	cp $(call top_variant_results,kit5)/6_1_fill.odb $(call top_variant_results,kit5)/6_1_fill.sdc \
-		$(call top_variant_results,kit6)/
-	$(ORFS_TOP_KIT) FLOW_VARIANT=kit6 RUN_SCRIPT=$(TOP_FLOW_DIR)/common/eco_data_vt.tcl RUN_LOG_NAME_STEM=5_6_data_vt \
-		ECO_BLOCK_INPUT_MARGIN=$(TOP_BLOCK_INPUT_MARGIN) run
-	$(ORFS_TOP_KIT) FLOW_VARIANT=kit6 do-6_report do-gds
-	cp $(call top_variant_results,kit6)/6_1_fill.sdc $(call top_variant_results,kit6)/6_final.sdc
+	$(call top_block_input_vt,$(ORFS_TOP_KIT),kit5,kit6)
 	$(MAKE) --no-print-directory top-kit-except
 	touch $@
 
