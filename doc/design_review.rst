@@ -250,7 +250,10 @@ to D8 come from a review of the design after its first routed top.
        +5.10 ps at FF; on run release1's seventh round flat timing read
        -0.68 ps at SS on a lane path into ``u_shard7`` that the views read
        at +6.6 ps, so the frozen top's last Vt stage (eco8) keeps 14 ps on
-       every path into a shard, and flat timing then reads +0.94 ps
+       every path into a shard, and flat timing then reads +0.94 ps; on
+       run release1's kit top the fifth round read -0.05 ps flat into
+       ``u_shard3`` and the same stage (kit6) made it +5.34 ps, with
+       +5.34 ps through the views
    * - D5
      - Run top_route3 had 1,401 pins over the slew limit at SS, and in run
        top_route5 one 170 um net read 266 ps of wire delay after the global
@@ -268,11 +271,16 @@ to D8 come from a review of the design after its first routed top.
        tree, buffered by placement's repair on straight lines over a shard
        row, kept a pin at 547 ps after six rounds, since no buffer can stand
        over the shard; the seventh round removes such a chain and builds it
-       again round the shards (``eco_slew_reroot``).
+       again round the shards (``eco_slew_reroot``). In the kit build
+       the ECO's own ``repair_design`` left two pins over the limit after
+       the fourth round (390 ps at SS), because it buffers on an estimate
+       taken before legalization moves its buffers out of the shards; the
+       fifth round splits such pins on the extraction at the middle of
+       their path round the shards, without ``repair_design``.
      - runs top_route5 and top_route6; the slew of the routed top in
        sign-off, which run top_eco4 passes at SS with no pin over the limit
        after its ECO rounds and Vt stage, and run release1 after its
-       seventh round
+       seventh round and, for the kit top, after its fifth (kit6)
    * - D6
      - The bottom and top rows' rails got their vias after routing, unseen by
        the router, and LVS found one short there (run top_route3).

@@ -14,8 +14,9 @@ last Vt stage that keeps a 14 ps margin on the paths into the shards.
 Its timing, clocks, slew, IR drop, LVS and own checks pass, and its
 sign-off stays open only on the drc markers that the command reports inside
 the shards (see Release 1.0). The frozen shard is the timing ECO of the
-routed shard of the same run (variant eco). The top-level figures below are
-of run release1 unless another run is named; runs top_eco4 and top_kit4 are
+routed shard of the same run (variant eco). The kit builds of the same run
+are the kit update taken by ECO on these two (variants kit and kit6). The
+top-level figures below are of run release1 unless another run is named; runs top_eco4 and top_kit4 are
 of the RTL before the credit rule was changed to use the eighth queue entry
 (design review D7), with the same ports, pin order, outline, clocking and
 power plan.
@@ -218,10 +219,10 @@ Hand-off views
 databases that ``make shard-eco``, ``make top-eco``, ``make shard-kit-eco``
 and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
 In the present flow the frozen shard is the variant ``eco`` and the frozen
-top the variant ``eco8``. Three of the four sets were written from the
-builds of run release1 in its clean clone at commit 7bcf47f (every
-manifest names that commit with 0 files changed, and ``sha256sum -c``
-passes on each); the kit top's set is still the one of the RTL before D7:
+top the variant ``eco8``. The sets were written from the builds of run
+release1 in its clean clone, the first three at commit 7bcf47f and the kit
+top's at commit b2b171e (every manifest names its commit with 0 files
+changed, and ``sha256sum -c`` passes on each):
 
 ===================== ============ ======= ================================
 Target                Level        Variant Build
@@ -229,8 +230,7 @@ Target                Level        Variant Build
 ``handoff-shard``     mfib_shard   eco     frozen shard, run release1
 ``handoff-top``       mfib         eco8    frozen top, run release1
 ``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, release1
-``handoff-top-kit``   mfib         kit4    kit ECO on the top, top_kit4
-                                           (RTL before D7)
+``handoff-top-kit``   mfib         kit6    kit ECO on the top, release1
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the
@@ -285,34 +285,37 @@ banned cells left             n/a             0            n/a          0
 Runs shard_route2 and shard_kit2 are of the RTL before D7. The setup path
 of run shard_route2 ends at an SRAM input, hence the estimate.
 
-The kit top of the present RTL has not been built to the end yet (see
-Release 1.0); the figures below are of the RTL before D7. At the top the
-first round (run top_kit1) replaced 5,278 BUFx2 cells by
-BUFx3 and 5,056 four-input gates, nearly all OAI22x1, by an OA gate and an
-inverter, and routed every net again. Three timing rounds on its own
-extraction (runs top_kit2 to top_kit4) closed it; sign-off judges the last,
-the variant kit4, and its views are the kit top's hand-off.
+At the top the first kit round replaced 5,337 cells by the next drive
+(BUFx2 by BUFx3) and 5,040 four-input gates, nearly all OAI22x1, by an OA
+gate and an inverter, and routed every net again. Four timing rounds on
+its own extraction followed (kit2 to kit5), the last three routing only
+the nets that they changed, and a Vt stage with the frozen top's 14 ps
+margin on the paths into the shards (kit6). Sign-off judges kit6, and its
+views are the kit top's hand-off. The counts below compare each build
+with the frozen top it came from.
 
-============================= ================ ============ ============
-Top figure                    top_eco4         top_kit1     top_kit4
-============================= ================ ============ ============
-worst setup, SS               +0.06 ps         -14.9 ps     +4.61 ps
-hold, SS and FF               +5.4, +4.3 ps    -7.2, -40.9  +3.2, +5.1 ps
-pins over the slew limit, SS  0                55           0
-clock-pin slew, TT            59.2 ps          62.8 ps      52.6 ps
-port-register skew, SS        38.5 ps          34.3 ps      33.6 ps
-drop, VDD and VSS (estimate)  1.36%, 1.45%     1.40%, 1.37% 1.40%, 1.34%
-power (estimate)              504.7 mW         509.8 mW     510.1 mW
-cells added, resized, moved   n/a              5,302,       6,028,
-                                               10,388,      10,714,
-                                               2,878        2,885
-nets routed again             n/a              all 57,141   52,028
-banned cells left             n/a              0            0
-============================= ================ ============ ============
+============================= ================ ================ ============
+Top figure                    release1, frozen release1, kit    top_kit4
+                              (eco8)           (kit6)           (before D7)
+============================= ================ ================ ============
+worst setup, SS               +5.59 ps         +5.34 ps         +4.61 ps
+hold, SS and FF               +5.70, +5.15 ps  +6.00, +5.03 ps  +3.2, +5.1 ps
+pins over the slew limit, SS  0                0                0
+clock-pin slew, TT            55.4 ps          57.0 ps      52.6 ps
+port-register skew, SS        36.4 ps          34.8 ps     33.6 ps
+drop, VDD and VSS (estimate)  1.40%, 1.20%     1.38%, 1.23%         1.40%, 1.34%
+power (estimate)              504.7 mW         510.5 mW    510.1 mW
+cells added, resized, moved   n/a              5,852, 11,014,   6,028,
+                                               3,166            10,714,
+                                                                2,885
+nets routed again             n/a              all, then 169,   52,028
+                                               261 and 19
+banned cells left             n/a              0                0
+============================= ================ ================ ============
 
-The kit top's first round gave the clock nets new Steiner trees in its route
-of every net, which moved some registers' clock by up to 53 ps against the
-frozen top; the later rounds repaired hold around that with buffers. The
-mean clock arrival at the top's registers, from which the port budgets count,
-is 547.7 ps at SS, 426.8 ps at TT and 359.2 ps at FF in the kit top (run
-top_kit4).
+The kit top's first round gives the clock nets new Steiner trees in its
+route of every net, which moved some registers' clock by up to 53 ps
+against the frozen top in run top_kit1; the later rounds repair hold
+around that with buffers. The mean clock arrival at the top's registers,
+from which the port budgets count, is 540.5 ps at SS, 420.2 ps at TT and 352.8 ps at FF in the kit top
+(run release1).

@@ -11,10 +11,9 @@ under Open items keep it back.
 The RTL was changed so that every shard queue uses its eighth entry
 (design review D7), and both levels of the new RTL were built again from a
 clean checkout by ``make signoff`` (run release1). Both shards of the new
-RTL give SIGNOFF PASS, with the release bars too. The new frozen top
-passes every sign-off check but drc, which stays open on its 'tool:' row
-alone, and its own checks pass. The kit rounds of the new top have not run
-to the end, so the kit top below is still the one of the RTL before D7.
+RTL give SIGNOFF PASS, with the release bars too. The frozen top and the
+kit top pass every sign-off check but drc, which stays open on its 'tool:'
+row alone, and the own checks of both pass.
 
 Contents
 --------
@@ -32,15 +31,14 @@ Build        Level        Variant Made by                              Run
 frozen shard mfib_shard   eco     ``make shard-eco``                   release1
 frozen top   mfib         eco8    ``make top-final``, ``make top-eco`` release1
 kit shard    mfib_shard   kit     ``make shard-kit-eco``               release1
-kit top      mfib         kit4    ``make top-kit-eco``                 top_kit4 (RTL
-                                                                       before D7)
+kit top      mfib         kit6    ``make top-kit-eco``                 release1
 ============ ============ ======= ==================================== ===========
 
 ``make handoff-shard handoff-top handoff-shard-kit`` wrote the views of the
 frozen shard, the frozen top and the kit shard of run release1 in its clean
-clone at commit 7bcf47f: each manifest gives that commit with 0 files
-changed, and ``sha256sum -c`` passes on each. The kit top's views are of
-the RTL before D7. ``make handoff`` last ran whole from a clean checkout of
+clone at commit 7bcf47f, and ``make handoff-top-kit`` the kit top's at
+commit b2b171e: each manifest gives its commit with 0 files changed, and
+``sha256sum -c`` passes on each. ``make handoff`` last ran whole from a clean checkout of
 commit e4291ba on the builds of the RTL before D7 (runs shard_route2,
 top_eco4, shard_kit2 and top_kit4): every manifest gives that commit with no
 file changed in the work tree, and ``sha256sum -c`` passes on the kit top's.
@@ -67,8 +65,11 @@ frozen top   open only on the M4.W.3      release1, eco8 at e759b7b: +5.59 ps
                                           1.20% drop, LVS and own checks pass
 kit shard    SIGNOFF PASS, and with       release1, b78ba9d: +17.9 ps setup,
              ``--release``                +4.5 ps hold, no banned cell
-kit top      not built on the present     top_kit4 at 66264e6, RTL before D7:
-             RTL                          open only on the M4.W.3 'tool:' row
+kit top      open only on the M4.W.3      release1, kit6 at b2b171e: +5.34 ps
+             'tool:' row                  setup, +5.03 ps hold, no slew pin
+                                          over, 34.8 ps port skew,
+                                          1.38%, 1.23% drop, no banned
+                                          cell, LVS and own checks pass
 ============ ============================ ========================================
 
 The README's table of targets gives each figure with its run and commit.
@@ -76,10 +77,12 @@ The README's table of targets gives each figure with its run and commit.
 sign-off command stays open and would fail it. The frozen top's sign-off
 was one whole run (``make signoff-mfib``), after the first try of the
 seventh round's had been stopped by the machine's memory limit beside the
-kit top's route. run release1 is a clean clone's ``make signoff``, run in
+kit top's route. The kit top's was one whole run
+(``make signoff-mfib_kit``) on kit6, after the runs on the fourth and
+fifth rounds had been stopped (see the record of run release1). Run release1 is a clean clone's ``make signoff``, run in
 parts: it was stopped and started again after each fix, and the kit top's
-rounds were stopped when the frozen top changed (see the record of run
-release1).
+rounds were stopped when the frozen top changed and when a round's own
+step was found wrong (see the record of run release1).
 
 Open items
 ----------
@@ -88,15 +91,11 @@ Each item below keeps the release back, and each that sign-off judges stands
 in ``signoff/pending``.
 
 - The top's drc reads the SRAMs inside the shards' GDS as empty cells and
-  reports M4.W.3 markers on them (11,806 in run release1's frozen top,
-  11,968 in run top_eco4, 12,076 in run top_kit4, the last two again with
+  reports M4.W.3 markers on them (11,806 in each of run release1's tops,
+  11,968 in run top_eco4 and 12,076 in run top_kit4, all with
   the top's ``[[macro]]`` of the SRAM naming its LEF and Liberty). This is a
   fault of the sign-off command at the top, and the shard's own clean drc
   stands in. With it open, ``signoff run --release`` cannot pass at either
   top.
-- The kit top of the present RTL: its rounds must run from the frozen top
-  (eco8) to the end (``make built-top-kit``), then its sign-off
-  (``make signoff-mfib_kit``), its own checks and its hand-off views
-  (``make handoff-top-kit``).
 - No clean checkout has run ``make signoff`` through all four builds in
   one go (see Sign-off above).

@@ -492,17 +492,152 @@ third round was stopped in its route when the flat-timing miss above made
 the frozen top change: a kit build must start from the frozen top, so the
 kit rounds run again from eco8. None of these was judged by sign-off.
 
+Kit rounds from eco8
+--------------------
+
+``make built-top-kit TOP_NUM_CORES=12`` (then 14) ran the kit rounds again
+from eco8, alone on the machine, since the detailed route needs about
+35 GB. The first round replaced 5,337 cells by the next drive and 5,040
+four-input cells, added 5,315, resized 10,454 and moved 3,145 cells, and
+routed every net again from its guides with no marker (-22.2 ps setup in
+the flow's report). The second (347 cells added, 33 resized, 6 moved, 764
+changed nets) read -2.65 ps, the same figures as on the seventh round.
+
+The third round's reroot step then took a clock branch for a scan-enable
+chain::
+
+    eco_slew_reroot: wire23846/A 351.98 ps, chain of 3 buffers from clknet_3_5_1_clk_regs removed:
+        clkbuf_4_10_0_clk_regs BUFx24_ASAP7_75t_SL, wire23846 BUFx16f_ASAP7_75t_SL, clkpad_224 BUFx4_ASAP7_75t_L
+    eco_slew_reroot: 2 buffers along a 108.0 um path round the blocks to 1 loads
+
+The branch feeds one register, ``u_reset/g_pipe[3].u_strip/rst_n_out``,
+from the middle channel by way of the spine and the channel between rows
+3 and 4 (276 um to ``wire23846``). The kit's capacitance left its first
+wire at 352 ps at SS from a BUFx24, which has no larger size. The reroot
+removed three cells of the frozen top's clock tree, which the kit build
+must keep, and put its last buffer at the west end of the middle channel,
+212 um from the register. A name lookup also took the seventh round's
+``reroot0_1_34413`` for the new buffer, so the second new buffer went onto
+the scan-enable chain. A quick sign-off of that round (``--only
+slack,electrical,clocks``) read 254.7 ps clock-pin slew at TT at the
+register and 33 hold misses at FF (-5.24 ps). The round was stopped in the
+fourth round's route. The fix (a7c15f8, 4176cb5) leaves chains and
+drivers on clock nets to ``eco_slew_pins``, which puts a buffer of the
+driver's cell at the middle of the shortest path round the shards, and
+finds a new reroot buffer through its loads' net. The frozen rounds met
+none of these cases (their logs show no clock pin in these steps), so they
+rebuild as they ran. The third round now splits slow pins too::
+
+    eco_slew_reroot: wire23846/A 351.98 ps on clock net clknet_4_10_0_clk_regs, left
+    eco_slew_pins: wire23846/A 351.98 ps, driven by clkbuf_4_10_0_clk_regs/Y: BUFx24_ASAP7_75t_SL slewpin_0 at (233.0, 315.0)
+    ECO: 64 cells added, 23 resized, 16 moved; 169 nets to route again
+
+Its quick sign-off read +0.44 ps setup at SS, 33 hold misses at FF (-5.24
+ps, lane inputs of ``u_shard2``) and two pins over the slew limit
+(``u_port0/_1851_/A`` 360.8 ps, ``place21087/A`` 337.2 ps), and its clocks
+check passed (57.0 ps clock-pin slew at TT). The fourth
+round (118 cells added, 15 resized, 1 moved, 261 nets routed, 0 markers;
+22 SLVT swaps in its Vt stage) closed hold. Its full sign-off was stopped
+after the checks below, since electrical had failed::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  slack        30 of 30 items passed     (+3.46 ps setup at SS, +3.26 and +1.58 ps hold at SS and FF)
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst u_port0/_2021_/A 0.3905 ns (at most 0.32), place18509/A 0.3516 ns
+
+The first pin ends a 158 um net round a shard (5.25 kOhm, 35 fF
+extracted), whose buffer ``repair_design`` had placed 16 um from the
+driver, inside the shard, so that legalization moved it into the channel
+beside the driver. The second is on a 192 um net in the spine that a hold
+buffer had joined. ``repair_design`` buffers a slow net on its estimate
+before legalization, and the pins' nets were new in the round, so no
+round saw them on an extraction. The fifth round (kit5, 0b2cce3) splits
+each pin over 305 ps on the fourth round's extraction at the middle of
+its path round the shards, and runs no ``repair_design`` before it.
+
+The fifth round split three pins, each at the middle of its path round
+the shards::
+
+    eco_slew_drivers: u_port0/_2021_/A 390.51 ps across a block, driven by u_port0/wire35106: BUFx3_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_SL
+    eco_slew_pins: place18509/A 351.65 ps, driven by place18510/Y: BUFx4_ASAP7_75t_L slewpin_0 at (284.4, 406.5)
+    eco_slew_pins: u_port0/_2021_/A 336.37 ps, driven by u_port0/wire35106/Y: BUFx4_ASAP7_75t_L slewpin_1 at (233.0, 183.0)
+    eco_slew_pins: place18383/A 312.22 ps, driven by wire34729/Y: BUFx4_ASAP7_75t_L slewpin_2 at (283.1, 426.7)
+    ECO: 8 cells added, 2 resized, 0 moved; 19 nets to route again
+
+Its sign-off passed every check that ran (+5.34 ps setup at SS, +6.00
+and +5.03 ps hold at SS and FF, no slew pin over, clocks, frozen and the
+rest) and was stopped before lvs, ir, routing and drc, when the own flat
+timing check, run beside it, read a miss::
+
+    flat   func   slow          -0.05          -0.05       1       6.00           0.00       0       0  FAIL (setup)
+
+The path runs from ``u_request_xbar/lane0_data[47]`` through two hold
+buffers and four repair buffers of the spine into ``u_shard3``'s queue
+(``head_write[38]``), the same class as the frozen top's seventh round:
+the shard's views read the lane paths a few ps better than flat timing
+(design review D4). kit6 (e55a9fa) is the frozen top's eco8 stage on
+kit5's routed database, with the 14 ps margin on the paths into the
+shards::
+
+    eco_data_vt.tcl: 3 paths into 3520 block input pins within 14 ps of setup
+    eco_data_vt.tcl: place18666 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+    eco_data_vt.tcl: 1 cells swapped to SLVT
+
+Flat timing on kit6 with the flow's extraction then read +5.34 ps at SS.
+
+Kit top sign-off, kit6 (commit b2b171e)
+---------------------------------------
+
+``make signoff-mfib_kit SIGNOFF_JOBS=14`` (``signoff run --record``) on
+kit6, the kit top, alone on the machine beside its own checks::
+
+    PASS  electrical   13 of 13 items passed, 340 s
+    PASS  slack        30 of 30 items passed, 347 s
+    PASS  frozen       5 of 5 items passed, 390 s
+    PASS  clocks       10 of 10 items passed, 760 s
+    PASS  ir           2 of 2 items passed, 1200 s
+    PASS  lvs          7 of 7 items passed, 1206 s
+    PASS  routing      6 of 6 items passed, 1929 s
+    OPEN  drc          3 of 4 items passed, 3178 s
+    SIGNOFF OPEN mfib_kit (not signed off): 30 passed; open: drc; not applicable: antenna, faults, record
+
+Setup is +5.34 ps at SS and hold +6.00 and +5.03 ps at SS and FF, with no
+slew pin over the limit (worst 304.6 ps at SS), 57.0 ps clock-pin slew
+at TT, 34.8 ps port-register skew at SS, 1.38% VDD and 1.23% VSS drop (an
+estimate) and 510.5 mW of power. ``frozen`` passed with the except
+list of 3,166 moved cells, and drc is open only on the M4.W.3 'tool:' row
+(11,806 markers, all inside the shards). runs/signoff.csv holds this
+run's figures for ``mfib_kit``.
+
+Own checks on kit6
+------------------
+
+``make -k own-checks-kit`` with the sign-off runs of the kit shard and of
+kit6 passed every check but the IR sum, which ran beside the sign-off
+before its report was written and failed on it (``CHECK IR SUM FAIL: no
+figure for mfib``). ``make check-ir-sum`` with the kit's settings passed
+once the report was there::
+
+    SCAN FLUSH PASS (shard: 1 chain of 2,549 flops; top: 8 chains, 29,275 flops, 29,797 bits compared)
+    XSTATE PASS (shard and top)
+    flat   func   slow           5.34           0.00       0       6.00           0.00       0       0  PASS
+    flat   func   fast         234.34           0.00       0       5.09           0.00       0       0  PASS
+    CHECK FLAT TIMING PASS
+    CHECK CLOCKS PASS (clock-pin slew 57.0 ps at TT flat)
+    whole (mfib + 8 x mfib_shard)        226316   105532   113268     7516    3.32    2.85        0  PASS
+    CHECK BANNED CELLS PASS (0 banned instances in the kit shard and in kit6)
+    sum            1.746%
+    CHECK IR SUM PASS
+
 Not run or not checked
 ----------------------
 
-No full sign-off run was made of the fifth or the sixth round; the sixth
-had only the three checks above. The kit rounds of the top from eco8 were
-started beside eco8's sign-off and stopped in the first round's detailed
-route, to leave no run going when these records were written: the kit top
-of the new RTL has no finished round, sign-off, own checks or views yet.
-``signoff run --release`` at the top has not run on the new RTL.
-``make handoff-shard handoff-top handoff-shard-kit`` wrote the views of the
-other three builds in the clone at commit 7bcf47f (``sha256sum -c`` passes
-on each manifest). runs/signoff.csv holds
-eco8's figures for ``mfib`` and the kit top's of the RTL before D7 (run
-top_kit4) for ``mfib_kit``.
+No full sign-off run was made of the frozen top's fifth or sixth round
+(the sixth had only the three checks above), nor of the kit top's third
+round; the sign-off runs of its fourth and fifth rounds were stopped part
+way, as above. ``signoff run --release`` has not run at either top, where
+the drc 'tool:' row would fail it. ``make handoff-shard handoff-top
+handoff-shard-kit`` wrote the views of the other three builds in the clone
+at commit 7bcf47f, and ``make handoff-top-kit`` the kit top's at commit
+b2b171e (``sha256sum -c`` passes on each manifest). runs/signoff.csv holds
+eco8's figures for ``mfib`` and kit6's for ``mfib_kit``.

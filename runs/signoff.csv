@@ -15,20 +15,20 @@ mfib,synth_cells,34971
 mfib,timed_endpoints,43044
 mfib,wire_length_um,1.0141e+06
 mfib_kit,bench_hot_shard_lookups_per_cycle,1
-mfib_kit,bench_uniform_lookups_per_cycle,3.9995
-mfib_kit,cell_area_um2,8622.71
+mfib_kit,bench_uniform_lookups_per_cycle,4
+mfib_kit,cell_area_um2,8622.5
 mfib_kit,core_area_um2,307441
 mfib_kit,die_area_um2,307441
 mfib_kit,excepted_endpoints,4
 mfib_kit,exceptions,6
-mfib_kit,hold_slack_ns,0.003169
+mfib_kit,hold_slack_ns,0.005025
 mfib_kit,max_delays_ns,0.9
 mfib_kit,period_ns,0.9
-mfib_kit,power_mw,510.082
-mfib_kit,setup_slack_ns,0.004613
-mfib_kit,synth_cells,35033
+mfib_kit,power_mw,510.49
+mfib_kit,setup_slack_ns,0.005338
+mfib_kit,synth_cells,34971
 mfib_kit,timed_endpoints,43044
-mfib_kit,wire_length_um,1.02404e+06
+mfib_kit,wire_length_um,1.02048e+06
 mfib_shard,bench_hot_shard_lookups_per_cycle,1
 mfib_shard,bench_uniform_lookups_per_cycle,4
 mfib_shard,cell_area_um2,3009.75

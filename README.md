@@ -10,39 +10,31 @@ over eight placements of the partition `mfib_shard`.
 
 ![The routed top: eight shard partitions in two columns, the spine between them with the issue logic in the middle and a fence of result stores at the south end of each shard row, the port registers along the west edge](runs/release1/routing.png)
 
-**Status.** The RTL now uses the eighth entry of every shard queue
-(design review D7), and both levels have been built again from a clean
+**Status.** The RTL uses the eighth entry of every shard queue (design
+review D7), and both levels and both builds of it were made from a clean
 checkout by `make signoff` (run release1, see `runs/release1.rst`). Both
-shards of the new RTL are signed off: `signoff run --record` gives SIGNOFF
-PASS for the frozen shard (+13.1 ps setup at SS, +5.0 ps hold at FF, 0.25%
-and 0.34% IR drop) and for its kit-update ECO (+17.9 ps setup, +4.5 ps
-hold, no banned cell), and `signoff run --release` passes at both (commit
-b78ba9d). The new frozen top (variant eco8: seven rounds of timing ECO on
-the routed top and a Vt stage on the paths into the shards) passes every
-sign-off check but drc, which stays open only on its 'tool:' row (SIGNOFF
-OPEN: +5.59 ps setup at SS, +5.15 ps hold at FF, no slew pin over, 36.4 ps
-port skew, 1.40% IR drop, LVS clean), and its own checks pass, flat timing
-included (commit e759b7b). The kit rounds of the new top have not run to
-the end, so its kit build is not signed off. Every kit-top figure in the
-table below is of the RTL before D7. The ports, pins, outlines, floorplans
-and power plan are the same in both.
+shards are signed off: `signoff run --record` gives SIGNOFF PASS for the
+frozen shard (+13.1 ps setup at SS, +5.0 ps hold at FF, 0.25% and 0.34% IR
+drop) and for its kit-update ECO (+17.9 ps setup, +4.5 ps hold, no banned
+cell), and `signoff run --release` passes at both (commit b78ba9d). The
+frozen top (variant eco8: seven rounds of timing ECO on the routed top and
+a Vt stage on the paths into the shards) and the kit top (variant kit6:
+the kit update as an ECO on eco8, four timing rounds on its own extraction
+and the same Vt stage) pass every sign-off check but drc, which stays open
+only on its 'tool:' row, and their own checks pass, flat timing included.
+The frozen top reads +5.59 ps setup at SS, +5.15 ps hold at FF, 36.4 ps
+port skew and 1.40% IR drop (commit e759b7b); the kit top reads +5.34 ps,
++5.03 ps, 34.8 ps and 1.38% (commit b2b171e).
 
-On the RTL before D7, the shard partition gave SIGNOFF PASS as frozen (run
-shard_route2) and after the kit update by ECO (run shard_kit2). The frozen
-top was four rounds of scripted timing ECO on the routed top of run
-top_route6 and a last stage of Vt swaps on its routed database (runs
-top_eco1 to top_eco4); its timing meets at every corner (+0.06 ps setup at
-SS, +4.3 ps hold at FF) and its own checks pass, flat timing included. The
-kit top is four ECO rounds on the frozen top (runs top_kit1 to top_kit4):
-the first replaced every banned cell and routed every net again, and three
-timing rounds on its own extraction closed it (+4.6 ps setup at SS, +3.2 ps
-hold at SS and +5.1 ps at FF, no slew pin over, 52.6 ps clock-pin slew at
-TT), with every own check passing. The `signoff` runs of both tops stay
-open on one row only, the M4.W.3 markers that the command reports inside
-the shards because it reads the SRAMs there as empty cells, even with the
-top's `[[macro]]` of the SRAM naming its LEF and Liberty (a fault of the
-command, listed in `signoff/pending`), so neither top is signed off. Every
-open item stands in `signoff/pending` and in the Release 1.0 notes.
+The drc row that keeps both tops open is the M4.W.3 markers that the
+command reports inside the shards, because it reads the SRAMs there as
+empty cells, even with the top's `[[macro]]` of the SRAM naming its LEF
+and Liberty (a fault of the command, listed in `signoff/pending`), so
+neither top is signed off. The ports, pins, outlines, floorplans and power
+plan are the same in all four builds. The figures of the RTL before D7
+(runs shard_route2, top_eco4, shard_kit2, top_kit4) stay in the table
+beside the present ones. Every open item stands in `signoff/pending` and
+in the Release 1.0 notes.
 
 ## Targets and results
 
@@ -58,32 +50,32 @@ passing on it at 5596f62 (`signoff run --only lock,design,bench,coverage,mutants
 | Uniform lookups per cycle | at least 3.99 | 3.9995 (bench `workload`, 7784f38); 4.0000 on the present RTL (5596f62) | same RTL |
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38); 1.000 on the present RTL, with a queue at eight entries (5596f62) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38); the same at 5596f62 | same RTL |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 90% (release1, eco8's sign-off, e759b7b); before D7: 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 95% (top_kit4 sign-off) |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 90% (release1, eco8's sign-off, e759b7b); before D7: 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 90% (release1, kit6 sign-off, b2b171e); before D7: 96.7%, 95% (top_kit4 sign-off) |
 | Shard sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_route2, a280d30 | SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_kit2, 3956fc9 |
 | Shard setup at SS, hold at FF | at least 0 | +13.1 ps, +5.0 ps (release1, 8947d04 scripts); before D7 +27.5 ps, +6.0 ps (shard_route2) | +17.9 ps, +4.5 ps (release1); before D7 +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 52.4 ps (release1); before D7 32.8 ps (shard_route2) | 51.9 ps (release1); before D7 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.25% VDD, 0.34% VSS (release1); before D7 0.30% (shard_route2) | 0.26%, 0.37% (release1); before D7 0.31% (shard_kit2) |
 | Shard port-register skew at SS | within 45 ps of the mean | 21.3 ps (release1); before D7 15.7 ps (shard_route2) | in sign-off, passed (release1, shard_kit2) |
-| Banned cells of the kit update | none | n/a | 0 in the shard (shard_kit2); 0 at the top (`make check-banned`, top_kit4) |
-| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row: SIGNOFF OPEN with 29 checks passing (release1, eco8, e759b7b); before D7: the same (top_eco4, 13442f7) | open only on the M4.W.3 'tool:' row (top_kit4, 66264e6, SIGNOFF OPEN with every other check passing) |
-| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0; every net routed again in the first round (top_kit1), the changed nets only in later rounds (top_kit2 to top_kit4) |
-| Top detailed route | no marker | 0 router markers (release1, eco8's sign-off routing check; its seventh round routed 5 nets with 0 markers left); before D7: 0 after pass 4 (top_route6) and after pass 9 of each ECO round (top_eco4) | 0 after pass 3 (top_kit4, only the changed nets, every other wire kept) |
-| Top setup at SS | at least 0 | +5.59 ps (release1, eco8, e759b7b); before D7: +0.06 ps (top_eco4, cf15729) | +4.61 ps (top_kit4, 66264e6) |
-| Top hold at SS, FF | at least 0 | +5.70 ps, +5.15 ps (release1, eco8); before D7: +5.4 ps, +4.3 ps (top_eco4) | +3.2 ps, +5.1 ps (top_kit4) |
-| Top slew | at most 320 ps | no pin over at any corner, worst 304.6 ps at SS (release1, eco8, after the seventh round built the scan-enable branch again round the shards); before D7: no pin over at SS (top_eco4) | no pin over at SS, worst 304 ps (top_kit4) |
-| Top clock-pin slew at TT | at most 60 ps | 55.4 ps (release1, eco8); own clock report passes, with each clock gate's lead; before D7: 59.2 ps (top_eco4) | 52.6 ps (top_kit4); own clock report passes |
-| Top port-register skew at SS | within 45 ps of the mean | 36.4 ps (37.4 ps at TT) (release1, eco8); before D7: 38.5 ps (top_eco4) | 33.6 ps (top_kit4) |
-| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.40% VDD, 1.20% VSS, an estimate (release1, eco8); before D7: 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.40% VDD, 1.34% VSS, an estimate (top_kit4) |
-| Top DRC, LVS | clean | no marker but 11,806 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault; the same with the SRAM's LEF and Liberty named at the top); LVS clean (release1, eco8); before D7: 11,968 and clean (top_eco4) | no marker but 12,076 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (top_kit4) |
-| Top bench on the final netlist, equivalence, RTL match | pass | pass (release1, eco8); before D7: pass (top_eco4) | pass (top_kit4) |
-| Static IR sum of both levels (own check) | at most 2.5% | 1.74% (0.34% shard, 1.40% top), an estimate (`make check-ir-sum`, release1, eco8, e759b7b); before D7: 1.75% (top_eco4) | 1.71% (0.31% shard, 1.40% top), an estimate (top_kit4) |
-| Flat timing across both levels (own check) | at least 0 | +0.94 ps setup at SS, +4.99 ps hold at FF (`make check-flat-timing`, release1, eco8, e759b7b; the seventh round read -0.68 ps); before D7: +0.06 ps, +4.3 ps (top_eco4) | +1.29 ps setup at SS, +3.17 ps hold at SS, +5.10 ps at FF (`make own-checks-kit`, top_kit4) |
-| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (release1, eco8); before D7: pass (top_eco4) | pass on 8 chains (top_kit4) |
+| Banned cells of the kit update | none | n/a | 0 in the shard (release1, `make own-checks-kit`); 0 at the top (`make check-banned`, release1, kit6); before D7: 0 and 0 (shard_kit2, top_kit4) |
+| Top sign-off | SIGNOFF PASS | open only on the M4.W.3 'tool:' row: SIGNOFF OPEN with 29 checks passing (release1, eco8, e759b7b); before D7: the same (top_eco4, 13442f7) | open only on the M4.W.3 'tool:' row: SIGNOFF OPEN with 30 checks passing (release1, kit6, b2b171e); before D7: the same (top_kit4, 66264e6) |
+| Top global route | no overflow | 0 after 4 extra iterations (top_route6, 5829991) | 0; every net routed again in the first round, the changed nets only from the third round on (169, 261 and 19 nets) (release1, kit to kit5) |
+| Top detailed route | no marker | 0 router markers (release1, eco8's sign-off routing check; its seventh round routed 5 nets with 0 markers left); before D7: 0 after pass 4 (top_route6) and after pass 9 of each ECO round (top_eco4) | 0 router markers (release1, kit6; every round of the kit build left 0 router markers) |
+| Top setup at SS | at least 0 | +5.59 ps (release1, eco8, e759b7b); before D7: +0.06 ps (top_eco4, cf15729) | +5.34 ps (release1, kit6, b2b171e); before D7: +4.61 ps (top_kit4, 66264e6) |
+| Top hold at SS, FF | at least 0 | +5.70 ps, +5.15 ps (release1, eco8); before D7: +5.4 ps, +4.3 ps (top_eco4) | +6.00 ps, +5.03 ps (release1, kit6); before D7: +3.2 ps, +5.1 ps (top_kit4) |
+| Top slew | at most 320 ps | no pin over at any corner, worst 304.6 ps at SS (release1, eco8, after the seventh round built the scan-enable branch again round the shards); before D7: no pin over at SS (top_eco4) | no pin over at any corner, worst 304.6 ps at SS (release1, kit6, after the fifth round split three slow pins); before D7: no pin over, worst 304 ps (top_kit4) |
+| Top clock-pin slew at TT | at most 60 ps | 55.4 ps (release1, eco8); own clock report passes, with each clock gate's lead; before D7: 59.2 ps (top_eco4) | 57.0 ps (release1, kit6); own clock report passes; before D7: 52.6 ps (top_kit4) |
+| Top port-register skew at SS | within 45 ps of the mean | 36.4 ps (37.4 ps at TT) (release1, eco8); before D7: 38.5 ps (top_eco4) | 34.8 ps (release1, kit6); before D7: 33.6 ps (top_kit4) |
+| Top static IR drop | at most 2.0% (its share of 2.5%) | 1.40% VDD, 1.20% VSS, an estimate (release1, eco8); before D7: 1.36% VDD, 1.45% VSS, an estimate (top_eco4) | 1.38% VDD, 1.23% VSS, an estimate (release1, kit6); before D7: 1.40% VDD, 1.34% VSS (top_kit4) |
+| Top DRC, LVS | clean | no marker but 11,806 M4.W.3 on SRAM pins inside the shards that sign-off reads without the SRAMs' abstracts (a tool fault; the same with the SRAM's LEF and Liberty named at the top); LVS clean (release1, eco8); before D7: 11,968 and clean (top_eco4) | no marker but 11,806 M4.W.3 inside the shards (the same tool fault, with the SRAM's LEF and Liberty named at the top); LVS clean (release1, kit6); before D7: 12,076 and clean (top_kit4) |
+| Top bench on the final netlist, equivalence, RTL match | pass | pass (release1, eco8); before D7: pass (top_eco4) | pass (release1, kit6); before D7: pass (top_kit4) |
+| Static IR sum of both levels (own check) | at most 2.5% | 1.74% (0.34% shard, 1.40% top), an estimate (`make check-ir-sum`, release1, eco8, e759b7b); before D7: 1.75% (top_eco4) | 1.75% (0.37% shard, 1.38% top), an estimate (`make own-checks-kit`, release1, kit6); before D7: 1.71% (top_kit4) |
+| Flat timing across both levels (own check) | at least 0 | +0.94 ps setup at SS, +4.99 ps hold at FF (`make check-flat-timing`, release1, eco8, e759b7b; the seventh round read -0.68 ps); before D7: +0.06 ps, +4.3 ps (top_eco4) | +5.34 ps setup at SS, +5.09 ps hold at FF (`make own-checks-kit`, release1, kit6; kit5 read -0.05 ps); before D7: +1.29 ps, +5.10 ps (top_kit4) |
+| Scan flush, four-state runs (own checks) | pass | pass on 8 chains (release1, eco8); before D7: pass (top_eco4) | pass on 8 chains (release1, kit6); before D7: pass (top_kit4) |
 | Top outline | 1.25:1, long side west | 495.9 x 619.9 um (1.250) (top_place4, 047d3ea) | kept |
 | Channels between partitions | at most 12 um | 10.8 um between the shard rows; the 57.2 um spine between the columns is the top's logic region, 19.9% utilized (7,078 um2 of cells in 35,484 um2; its fences are sized for 35 to 45%) (top_route6, 8763ab4) | kept |
 | Routing layers | shard M1-M6, top M1-M7 | as set (top_place1, shard_place2) | kept |
-| SLVT share | at most 28% of cells | 3.84% shard, 1.16% top's own cells, 3.20% whole (`make check-slvt`, release1, eco8); before D7: 5.57% shard, 4.57% block (top_eco4) | 5.55% shard, 4.63% block (top_kit4) |
-| Cells | about 200,000 | 219,688 routed (8 x 20,904 + 52,456) (`make check-slvt`, release1, eco8); before D7: 217,296 (top_eco4) | 223,948 routed (8 x 20,765 + 57,828) (top_kit4) |
+| SLVT share | at most 28% of cells | 3.84% shard, 1.16% top's own cells, 3.20% whole (`make check-slvt`, release1, eco8); before D7: 5.57% shard, 4.57% block (top_eco4) | 3.85% shard, 1.80% top's own cells, 3.32% whole (`make own-checks-kit`, release1, kit6); before D7: 5.55% shard, 4.63% block (top_kit4) |
+| Cells | about 200,000 | 219,688 routed (8 x 20,904 + 52,456) (`make check-slvt`, release1, eco8); before D7: 217,296 (top_eco4) | 226,316 routed (8 x 21,001 + 58,308) (`make own-checks-kit`, release1, kit6); before D7: 223,948 (top_kit4) |
 
 Figures on paths through the SRAMs rest on the macro's typical-only timing
 view and are estimates.
@@ -102,7 +94,20 @@ view and are estimates.
   -0.68 ps flat, on a lane path into `u_shard7`). The frozen top's Vt stage
   now keeps a 14 ps margin on those paths, and flat timing reads +0.94 ps
   at SS there: the lane paths into the shards have the least margin of the
-  block.
+  block. The kit top met the same case (-0.05 ps flat on its fifth round,
+  into `u_shard3`) and takes the same stage (kit6, +5.34 ps flat).
+- The ECO's `repair_design` buffers a slow net on its estimate before
+  legalization, so a buffer that it puts over a shard ends up beside the
+  driver, and the pin can leave the route over the limit (run release1:
+  `u_port0/_2021_/A` at 390 ps at SS after the fourth kit round, on a
+  158 um net round a shard). The kit build's fifth round splits such pins
+  on the extraction at the middle of their path round the shards; the
+  frozen rounds have no such round, and a new build may need one.
+- In run release1 the slew ECO's reroot step first took a clock branch for
+  a buffer chain and removed three cells of the frozen top's clock tree in
+  the kit build's third round, which the kit build must keep; that round
+  was run again after the step was made to leave clock nets, whose slow
+  pins the split step now takes.
 - The frozen top of the RTL before D7 (run top_eco4) met setup at SS by
   only +0.06 ps, on input paths from `req0_data` and `req1_data` to the
   port's shard select. The ECO's own
@@ -166,8 +171,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (18 min on
-5 cores, beside the top's sign-off and kit ECO, at e759b7b): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (20 min on
+4 cores, beside the kit top's fifth ECO round, at 0b2cce3): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
@@ -182,9 +187,9 @@ check of the placed shard. Other targets:
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, its global route, or to GDS, on the shard's views; the detailed route continues in parts (`make top-routed`), and markers left after the last part stay in the GDS for sign-off to judge |
 | `make top-eco` | seven rounds of timing ECO on the routed top (variants eco to eco7), the first routed from its guides and the later ones only on their changed nets, with SLVT drivers for slow register clock pins and for the clock buffers of late port registers, from the fourth on Vt swaps on the routed database for the last setup, slew and hold misses, and in the seventh a buffer chain that crosses a shard built again round it; then a Vt stage alone with a 14 ps margin on the paths into the shards (eco8, the frozen top); a stopped run starts again at the round it left |
 | `make -j3 signoff` | both levels to GDS and their timing ECOs, the kit-update ECO at both levels, `signoff run` on all four builds (each as soon as its build is done, on `SIGNOFF_JOBS` cores), then the project's own checks on the frozen and the kit builds; `make signoff-release` then runs `signoff run --release` on the same four builds |
-| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then three timing rounds on its own extraction, `kit2` to `kit4`, the last the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit4` one later round, and `make top-kit-except` writes the kit top's except list |
+| `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then four timing rounds on its own extraction, `kit2` to `kit5`, and a Vt stage with a 14 ps margin on the paths into the shards, `kit6`, the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit5` one later round, and `make top-kit-except` writes the kit top's except list |
 | `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
-| `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit4` for the ECO) |
+| `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit6` for the ECO) |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
 Tools: the machine's `signoff` command (the project's sign-off; only its
