@@ -171,8 +171,8 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (20 min on
-4 cores, beside the kit top's fifth ECO round, at 0b2cce3): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (18 min on
+14 cores, at 7d69edb; 20 min on 4 cores at 0b2cce3): the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
