@@ -23,11 +23,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode holds scan_en high, so every flop takes its scan input and every
-# clock gate is open.
-if {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode leaves scan_en free under its 2 ns budget, so that its fall
+# before the capture edge and its rise after it are timed at 10 ns to every
+# flop's SE pin and every clock gate's test enable.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

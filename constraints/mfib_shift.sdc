@@ -20,9 +20,9 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# Shift is on for the whole mode: every scan flop takes its scan input and the
-# clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free under its 2 ns budget, so that its fall before the capture
+# edge and its rise after it are timed at 10 ns to every flop's SE pin and
+# every clock gate's test enable.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
