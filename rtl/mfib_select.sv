@@ -1,7 +1,8 @@
 // Priority select over the ways and the result register. The lowest matching way
 // gives the hit and its payload, and a double error in any way sets the
-// uncorrectable bit. Writes and no-ops return all-zero data, and the outputs are
-// zero in every cycle without a result.
+// uncorrectable bit. Writes and no-ops return all-zero data. Outside a reset the
+// outputs are zero in every cycle without a result. Only result_valid takes the
+// reset, so the other fields clear one cycle after it falls.
 module mfib_select #(
     parameter int WAYS = 8
 ) (
