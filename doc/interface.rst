@@ -293,10 +293,11 @@ Reset
 pipelined. Take ``E1`` as the first rising edge of ``clk`` at which ``rst_n``
 is sampled low (the clock must run during reset):
 
-* ``req<p>_ready`` is low from ``E3`` on. A beat accepted before that is
-  dropped: it returns no result.
+* ``req<p>_ready`` is low from ``E3`` on. In ``E1`` and ``E2``
+  ``req<p>_ready`` still follows the flow-control rule. Results due before
+  ``E4`` still appear, and every other beat accepted before ``E3`` is
+  dropped without a result.
 * ``res<p>_valid`` is low from ``E4`` on, and ``res<p>_data`` zero.
-  Results due before ``E4`` still appear.
 * Every register of the block that holds state is reset by ``E8``.
 
 ``rst_n`` must stay low for at least 8 cycles of ``clk``. A reset of any
@@ -363,7 +364,9 @@ Lane bits  Field
 139        flip B enable (lane 0, write)
 ========== =====================================================
 
-Seed and reserved beats go to shard 0 as no-ops. A shard's pipeline, with the
+While a lane's ``lane_valid`` bit is low its bits are ignored, and so are
+the fields that its kind does not use. Kind 3 is never sent. Seed and
+reserved beats go to shard 0 as no-ops. A shard's pipeline, with the
 lane valid in cycle ``i`` (the cycle after issue):
 
 ============ =====================================================
@@ -381,6 +384,14 @@ which for an uncontended request is ``i + 5``, that is issue plus 6. A write
 is done by the SRAM of its way at the end of the cycle after its dequeue
 cycle, and its no-data result follows the same pipeline, so every dequeued
 request returns exactly one result, with ``result_valid`` high four cycles
-after its dequeue cycle. ``result_pipe``, ``result_slot`` and ``result_data`` are zero in every
-cycle without a result. ``init_done`` rises after
-the reset walk and stays high until the next reset.
+after its dequeue cycle. Outside a reset, ``result_pipe``, ``result_slot``
+and ``result_data`` are zero in every cycle without a result.
+
+The shard's ``rst_n`` must stay low for at least 8 cycles. Take ``S1`` as the
+first edge at which the shard samples ``rst_n`` low: a result due in ``S1``
+still appears, ``result_valid`` is low from ``S1 + 1`` on, and the other
+result fields are zero from ``S1 + 2`` on. ``init_done`` is low from
+``S1 + 1``, rises at edge ``T1 + 256``, where ``T1`` is the first edge at
+which the shard samples ``rst_n`` high, and stays high until the next reset.
+Lanes must stay invalid until ``init_done`` is high, and may be valid from
+the first cycle in which it is.
