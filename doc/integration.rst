@@ -208,8 +208,11 @@ it to 0, and sign-off's equivalence proofs hold it and each shard's
 ``scan_in`` at 0, so functional behaviour is proved only with it low. There
 is no separate test-mode pin. ``scan_en`` also drives the test enable of every
 clock gate and holds the gates open during shift. The ``shift`` mode runs
-``clk`` at 10 ns (100 MHz) with ``scan_en`` high for the whole mode. Sign-off
-has no mode for capture.
+``clk`` at 10 ns (100 MHz) and leaves ``scan_en`` free under its 2,000 ps
+budget, so its fall before a capture edge and its rise after it are timed
+for setup at SS and for hold at FF to the SE pin of every scan flop and the
+test enable of every clock gate, at both levels. The capture edge itself is
+timed as a shift edge at 10 ns. Sign-off has no separate mode for capture.
 
 Hand-off views
 --------------
@@ -234,13 +237,22 @@ Target                Level        Variant Build
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the
-Liberty abstract and SPEF at SS, TT and FF, one SDC per sign-off mode, the pin
-order table and ``manifest.sha256``. The top's Liberty abstract reads the
-shard views that the top was built with. The SDCs source the sign-off tool's
-``sdc.tcl`` for ``at_mean_arrival``, so they can only be read where that file
-is installed. The SPEF is copied from the sign-off run when that run read the
-same database, and is otherwise extracted with the platform's rules. The kit
-sets are characterised and extracted on the updated platform.
+Liberty abstract and SPEF at SS, TT and FF, one SDC for each sign-off mode
+and corner (``<level>_<mode>_<corner>.sdc``), the pin order table and
+``manifest.sha256``. The top's Liberty abstract reads the shard views that
+the top was built with. The SPEF is copied from the sign-off run when that
+run read the same database, and is otherwise extracted with the platform's
+rules. The kit sets are characterised and extracted on the updated platform.
+
+Each SDC is the mode's constraints as sign-off reads them on that corner's
+SPEF, written out by ``write_sdc``. Every port budget therefore names the
+register that it counts from (``-reference_pin``), the one nearest the mean
+clock arrival at that corner, and the file sources nothing. An integrator
+reads it with the set's netlist, the corner's Liberty (the kit's cells, the
+SRAM's view and, at the top, the shard's abstract) and its SPEF, with
+propagated clocks. ``make handoff`` reads every written SDC back this way in
+a plain OpenSTA session and fails if the read prints any message or if any
+port's setup or hold slack differs from the writer's by more than 0.01 ps.
 
 The manifest is written last, so a folder without one is incomplete. Its
 first line gives the commit and the number of files changed in the work tree

@@ -78,7 +78,7 @@ HANDOFF_NAME = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
 HANDOFF_FILES = $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib $(HANDOFF_NAME)_$(corner).spef)
 
-.PHONY: handoff-level handoff-level-pins handoff-level-sdc
+.PHONY: handoff-level handoff-level-pins
 
 $(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
@@ -149,12 +149,42 @@ $(HANDOFF_SPEF) &: $(HANDOFF_RESULTS)/6_final.odb | $(HANDOFF_DIR) $(HANDOFF_WOR
 		|| { tail -5 $(HANDOFF_WORK)/spef.log; false; }; \
 	fi || { rm -f $(HANDOFF_SPEF); exit 1; }
 
-# Constraints of each sign-off mode
-handoff-level-sdc: | $(HANDOFF_DIR)
-	cd $(HANDOFF_ROOT) && $(PYTHON) scripts/mode_sdc.py signoff/$(HANDOFF_LEVEL).toml $(HANDOFF_LEVEL) $(HANDOFF_DIR)
+# Constraints of each sign-off mode at each corner
+# The mode's SDC is read as sign-off reads it, on the corner's extraction, and
+# written back plain, so that every port budget names the register that it
+# counts from. Each file is then read in a plain OpenSTA session with only the
+# view's netlist, Liberty and SPEF: the read must print nothing, and every
+# port must have the writer's slack.
+HANDOFF_MODES = func shift
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
+handoff_field = $(word $(1),$(subst _, ,$(2)))
+handoff_sdc_libs = $(call top_corner_libs,$(HANDOFF_KIT_$(1))) $(call handoff_macro_libs,$(1))
+
+$(HANDOFF_WORK)/modes/done: $(HANDOFF_ROOT)/signoff/$(HANDOFF_LEVEL).toml | $(HANDOFF_WORK)
+	mkdir -p $(dir $@)
+	cd $(HANDOFF_ROOT) && $(PYTHON) scripts/mode_sdc.py signoff/$(HANDOFF_LEVEL).toml $(HANDOFF_LEVEL) $(dir $@)
+	touch $@
+
+$(HANDOFF_SDC): $(HANDOFF_NAME)_%.sdc: $(HANDOFF_WORK)/modes/done $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SPEF) \
+		$(HANDOFF_NAME).v | $(HANDOFF_DIR)
+	SDC_LEVEL=$(HANDOFF_LEVEL) SDC_MODE=$(call handoff_field,1,$*) SDC_CORNER=$(call handoff_field,2,$*) \
+	SDC_LIBS="$(call handoff_sdc_libs,$(call handoff_field,2,$*))" SDC_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+	SDC_SPEF=$(HANDOFF_NAME)_$(call handoff_field,2,$*).spef \
+	SDC_SOURCE=$(HANDOFF_WORK)/modes/$(HANDOFF_LEVEL)_$(call handoff_field,1,$*).sdc SDC_OUT=$(HANDOFF_WORK)/$*.sdc \
+	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(HANDOFF_ROOT)/scripts/sdc_write.tcl \
+		> $(HANDOFF_WORK)/$*.write.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$*.write.log; exit 1; }
+	SDC_LEVEL=$(HANDOFF_LEVEL) SDC_LIBS="$(call handoff_sdc_libs,$(call handoff_field,2,$*))" \
+	SDC_NETLIST=$(HANDOFF_NAME).v SDC_SPEF=$(HANDOFF_NAME)_$(call handoff_field,2,$*).spef \
+	SDC_FILE=$(HANDOFF_WORK)/$*.sdc \
+	sta -no_init -no_splash -exit $(HANDOFF_ROOT)/scripts/sdc_readback.tcl \
+		> $(HANDOFF_WORK)/$*.readback.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$*.readback.log; exit 1; }
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/sdc_compare.py $(HANDOFF_WORK)/$*.sdc.slacks \
+		$(HANDOFF_WORK)/$*.sdc.readback $(HANDOFF_WORK)/$*.readback.log
+	cp $(HANDOFF_WORK)/$*.sdc $@
 
 # Manifest, written last
-handoff-level: $(HANDOFF_FILES) handoff-level-sdc
+handoff-level: $(HANDOFF_FILES) $(HANDOFF_SDC)
+	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
 	commit=$$(git -C $(HANDOFF_ROOT) rev-parse HEAD) \
 	&& changed=$$(git -C $(HANDOFF_ROOT) status --porcelain --untracked-files=no | wc -l) \
 	&& { echo "# commit $$commit, $$changed files changed in the work tree" \

@@ -164,6 +164,33 @@ note [format "hold: worst %.2f ps, total %.2f ps, %d endpoints violated" $hold_w
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 2 >> $out.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 2 >> $out.rpt
 
+# Scan enable
+# In shift mode scan_en is free, and its fall before a capture edge and its
+# rise after it must meet setup and hold at the SE pin of every scan flop
+# and at the test enable of every clock gate. A mode that leaves either
+# group without a path fails.
+set untimed_enables {}
+if {$mode eq "shift"} {
+    foreach group {"scan flop" "clock gate"} pattern {SDF* ICG*} {
+        set pins {}
+        foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern"] {
+            lappend pins {*}[get_pins -quiet [get_full_name $cell]/SE]
+        }
+        foreach side {max min} check {setup hold} {
+            set ends [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $pins] || ![llength $ends]} {
+                lappend untimed_enables "$group $check"
+                note "scan enable: no $check path to the SE pin of a $group ([llength $pins] pins)"
+                continue
+            }
+            set end [lindex $ends 0]
+            note [format "scan enable: worst %s at a %s's SE pin %.2f ps, at %s, of %d pins" $check $group \
+                [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] [llength $pins]]
+            report_checks -to $pins -path_delay $side -fields {slew cap fanout} -digits 2 >> $out.rpt
+        }
+    }
+}
+
 # Clocks
 source $scripts/clock_report.tcl
 
@@ -180,6 +207,9 @@ if {[llength $unannotated_loaded] || [llength $partial]} {
 }
 if {$unclocked} {
     lappend faults "$unclocked sinks unclocked"
+}
+foreach missing $untimed_enables {
+    lappend faults "no $missing path from scan_en"
 }
 set verdict [expr {[llength $faults] ? "FAIL ([join $faults {, }])" : "PASS"}]
 set summary [open $out.sum w]

@@ -1,4 +1,4 @@
-# One SDC for each sign-off mode of a level
+# Each sign-off mode's SDC files of a level, joined into one file a mode
 import argparse
 import pathlib
 import sys
