@@ -188,7 +188,7 @@ check of the placed shard. Other targets:
 | `make top-eco` | seven rounds of timing ECO on the routed top (variants eco to eco7), the first routed from its guides and the later ones only on their changed nets, with SLVT drivers for slow register clock pins and for the clock buffers of late port registers, from the fourth on Vt swaps on the routed database for the last setup, slew and hold misses, and in the seventh a buffer chain that crosses a shard built again round it; then a Vt stage alone with a 14 ps margin on the paths into the shards (eco8, the frozen top); a stopped run starts again at the round it left |
 | `make -j3 signoff` | both levels to GDS and their timing ECOs, the kit-update ECO at both levels, `signoff run` on all four builds (each as soon as its build is done, on `SIGNOFF_JOBS` cores), then the project's own checks on the frozen and the kit builds; `make signoff-release` then runs `signoff run --release` on the same four builds |
 | `make shard-kit-eco`, `make top-kit-eco` | the kit update (`make kit-update`) as an ECO on the frozen shard (variant `kit`) or top (variant `kit`, then four timing rounds on its own extraction, `kit2` to `kit5`, and a Vt stage with a 14 ps margin on the paths into the shards, `kit6`, the kit top); `signoff/mfib_shard_kit.toml` and `signoff/mfib_kit.toml` judge them; `make top-kit-reroute` repeats the first top round's route from its database saved before it, `make top-kit2` to `top-kit5` one later round, and `make top-kit-except` writes the kit top's except list |
-| `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time) |
+| `make handoff` | hand-off views of the four builds under `build/handoff/VARIANT/LEVEL` (`handoff-shard`, `handoff-top`, `handoff-shard-kit`, `handoff-top-kit` one at a time), with a plain SDC for each mode and corner that is read back in an OpenSTA session of its own and must give sign-off's port slacks |
 | `make check-banned` | the kit update's banned cells in one level's netlist (`CHECK_BANNED_LEVEL=shard` or `top`; `CHECK_SHARD_VARIANT=kit` or `CHECK_TOP_VARIANT=kit6` for the ECO) |
 | `make check-scan-shard`, `check-scan-top`, `check-xstate`, `check-flat-timing`, `check-clocks`, `check-slvt`, `check-ir-sum` | the project's own checks, one at a time |
 
