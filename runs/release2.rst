@@ -1,0 +1,79 @@
+release2: scan_en timed in shift mode, hand-off SDCs that stand alone
+=====================================================================
+
+release2 is ``make signoff`` in a clean clone of the repository with an
+empty build folder, the first build with ``scan_en`` free in the shift mode
+of both levels (commit 79db81a). Until then both shift modes held
+``scan_en`` at 1 by case analysis, so its input budget applied to a constant
+and OpenSTA removed every arc from it: no mode timed a path from ``scan_en``
+to a scan flop's SE pin or to a clock gate's test enable, at either level.
+The flow's own constraints leave ``scan_en`` free, so placement's repair
+had already buffered the net and fixed its hold at the 900 ps clock, whose
+hold check is the same as the shift mode's.
+
+The run was started at commit 3885aea as ``make shard-eco NUM_CORES=14``
+and then ``make -j3 signoff NUM_CORES=4 TOP_NUM_CORES=11 SIGNOFF_JOBS=4``
+(a first start at 79db81a was stopped in synthesis to take a comment change
+in ``mfib_select``). The clone later took the hand-off and flat timing
+scripts by ``git pull`` (commit 39bd6c7), which no running stage read.
+
+Frozen shard
+------------
+
+The shard's flow and its timing ECO repeat run release1's frozen shard: the
+flow's final report reads +17.96 ps before the ECO and +13.10 ps after it,
+and sign-off's figures are release1's to the last digit (setup, hold, cell
+area, wire length and power in ``runs/signoff.csv``). ``signoff run
+signoff/mfib_shard.toml --record`` gives SIGNOFF PASS with 29 checks
+passing. It now times 14,817 endpoints against 12,248 before: the 2,549
+scan flops' SE pins and the 20 clock gates' test enables. The shift mode's
+worst hold at SS is now a ``scan_en`` path::
+
+    PASS  hold/shift/SS    0.02648 ns (at least 0), scan_en to u_queue/g_entry[6].seed[12]$_DFF_P_/SE
+    PASS  hold/shift/FF    0.004996 ns (at least 0), u_access/lookup_key[62]$_DFF_P_/QN to g_way[5].u_way.group[1]$_DFF_P_/SI
+
+The flat timing check's shift sessions now report the worst setup and hold
+path to each group and fail where a group has none. On the frozen shard
+(flow SPEF), with the shard SDC before commit 79db81a and after it:
+
+============================== ==================== =======================
+Shift mode, shard level        before (held at 1)   after (free)
+============================== ==================== =======================
+setup to a scan flop's SE, SS  no path              +7,505.87 ps
+hold to a scan flop's SE, SS   no path              +26.74 ps
+hold to a scan flop's SE, FF   no path              +11.60 ps
+setup to a clock gate's SE, SS no path              +7,450.70 ps
+hold to a clock gate's SE, SS  no path              +244.06 ps
+hold to a clock gate's SE, FF  no path              +131.82 ps
+session verdict                FAIL                 PASS
+============================== ==================== =======================
+
+No repair was needed at the shard. The lines are in
+``runs/release2/scan_enable_shard.txt`` and sign-off's slack items in
+``runs/release2/signoff_shard_slack.txt``.
+
+Hand-off SDCs
+-------------
+
+``make handoff-shard`` wrote the frozen shard's set at commit 39bd6c7 (0
+files changed in the work tree, SPEF from the sign-off run). Each of the six
+SDCs (``func`` and ``shift`` at SS, TT and FF) was read back in a plain
+OpenSTA session with the set's netlist, Liberty and SPEF, and every one
+gave::
+
+    SDC READBACK PASS: 478 ports timed, slacks within 0.000 ps of the writer's
+
+The writer's port slacks are sign-off's: ``scan_en`` reads +26.480 ps of
+hold at SS in shift mode and ``lane_valid[0]`` +7,428.770 ps of setup, as
+in the items above. Every port budget carries a ``-reference_pin`` (954 in
+``mfib_shard_func_slow.sdc``, at
+``u_queue/g_entry[4].word[70]$_DFF_P_/CLK``). The read-back's unit tests
+fail, as they should, on a file that sources another, on a changed budget,
+on a name that matches nothing and on an unparsed slack table.
+
+Not run yet
+-----------
+
+At this commit the run had not reached the kit shard's sign-off, the top or
+the kit top, so their shift modes are not yet timed with ``scan_en`` free,
+and their hand-off sets are not written.
