@@ -21,9 +21,9 @@ Contents
 The repository holds everything that builds the release, and no view of a
 kit or a layout. ``make signoff`` builds the four layouts below from a clean
 checkout and judges them, and ``make handoff`` writes each one's hand-off
-views (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC per mode,
-pin order and a manifest with checksums and the commit), as the Integration
-notes describe.
+views (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, a plain SDC for
+each mode and corner, pin order and a manifest with checksums and the
+commit), as the Integration notes describe.
 
 ============ ============ ======= ==================================== ===========
 Build        Level        Variant Made by                              Run
@@ -99,3 +99,9 @@ in ``signoff/pending``.
   top.
 - No clean checkout has run ``make signoff`` through all four builds in
   one go (see Sign-off above).
+- The shift mode now times ``scan_en`` to every SE pin and clock-gate test
+  enable. Run release2 rebuilds the four builds with it. Its frozen shard
+  passes sign-off, and the kit shard, both tops and their hand-off sets
+  (with the plain SDCs) are still to come. Until then the figures above
+  for those three builds are release1's, whose shift mode held ``scan_en``
+  at 1.
