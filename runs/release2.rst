@@ -40,9 +40,11 @@ path to each group and fail where a group has none. On the frozen shard
 Shift mode, shard level        before (held at 1)   after (free)
 ============================== ==================== =======================
 setup to a scan flop's SE, SS  no path              +7,505.87 ps
+setup to a scan flop's SE, FF  no path              +7,668.19 ps
 hold to a scan flop's SE, SS   no path              +26.74 ps
 hold to a scan flop's SE, FF   no path              +11.60 ps
 setup to a clock gate's SE, SS no path              +7,450.70 ps
+setup to a clock gate's SE, FF no path              +7,650.64 ps
 hold to a clock gate's SE, SS  no path              +244.06 ps
 hold to a clock gate's SE, FF  no path              +131.82 ps
 session verdict                FAIL                 PASS
