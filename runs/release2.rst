@@ -54,6 +54,26 @@ No repair was needed at the shard. The lines are in
 ``runs/release2/scan_enable_shard.txt`` and sign-off's slack items in
 ``runs/release2/signoff_shard_slack.txt``.
 
+Kit shard
+---------
+
+The kit update's ECO on the frozen shard also repeats release1's: 97 cells
+added, 5,077 resized and 2,817 moved, and +21.86 ps in the flow's final
+report. ``signoff run signoff/mfib_shard_kit.toml --record`` gives SIGNOFF
+PASS with 30 checks passing, again with 14,817 endpoints timed against
+12,248, and its other figures are release1's. The shift mode's worst hold
+is a ``scan_en`` path at SS and TT::
+
+    PASS  hold/shift/SS    0.01897 ns (at least 0), scan_en to u_queue/g_entry[6].seed[12]$_DFF_P_/SE
+    PASS  hold/shift/TT    0.011423 ns (at least 0), scan_en to u_queue/g_entry[6].seed[12]$_DFF_P_/SE
+
+The flat timing check's shift sessions on the kit shard, on sign-off's
+extraction, read +19.00 ps of hold at SS and +7.93 ps at FF to a scan
+flop's SE pin, and +227.61 ps and +122.36 ps to a clock gate's test enable
+(``runs/release2/scan_enable_shard_kit.txt``). The raised wire capacitance
+takes sign-off's worst ``scan_en`` hold at SS from +26.48 ps (frozen shard)
+to +18.97 ps, and the paths still need no repair.
+
 Hand-off SDCs
 -------------
 
@@ -76,6 +96,6 @@ on a name that matches nothing and on an unparsed slack table.
 Not run yet
 -----------
 
-At this commit the run had not reached the kit shard's sign-off, the top or
-the kit top, so their shift modes are not yet timed with ``scan_en`` free,
-and their hand-off sets are not written.
+At this commit the run had not reached the sign-off of either top, so
+their shift modes are not yet timed with ``scan_en`` free, and their
+hand-off sets are not written.
