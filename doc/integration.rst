@@ -222,18 +222,21 @@ Hand-off views
 databases that ``make shard-eco``, ``make top-eco``, ``make shard-kit-eco``
 and ``make top-kit-eco`` write, which ``make signoff`` runs in that order.
 In the present flow the frozen shard is the variant ``eco`` and the frozen
-top the variant ``eco8``. The sets were written from the builds of run
-release1 in its clean clone, the first three at commit 7bcf47f and the kit
-top's at commit b2b171e (every manifest names its commit with 0 files
-changed, and ``sha256sum -c`` passes on each):
+top the variant ``eco8``. The shard sets were written from the builds of run
+release2 in its clean clone, the frozen shard's at commit 39bd6c7 and the
+kit shard's at commit e20844e (each manifest names its commit with 0 files
+changed, and ``sha256sum -c`` passes on each). The top sets of run release2
+are not written yet. Those of run release1 (commits 7bcf47f and b2b171e)
+carried SDCs that sourced the sign-off tool's ``sdc.tcl`` and timed no
+``scan_en`` path in shift mode, so they are superseded.
 
 ===================== ============ ======= ================================
 Target                Level        Variant Build
 ===================== ============ ======= ================================
-``handoff-shard``     mfib_shard   eco     frozen shard, run release1
-``handoff-top``       mfib         eco8    frozen top, run release1
-``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, release1
-``handoff-top-kit``   mfib         kit6    kit ECO on the top, release1
+``handoff-shard``     mfib_shard   eco     frozen shard, run release2
+``handoff-top``       mfib         eco8    frozen top, not yet in release2
+``handoff-shard-kit`` mfib_shard   kit     kit ECO on the shard, release2
+``handoff-top-kit``   mfib         kit6    kit ECO on the top, not yet
 ===================== ============ ======= ================================
 
 Each set contains the GDS, the gate-level netlist, the LEF abstract, the

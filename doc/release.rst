@@ -28,22 +28,18 @@ commit), as the Integration notes describe.
 ============ ============ ======= ==================================== ===========
 Build        Level        Variant Made by                              Run
 ============ ============ ======= ==================================== ===========
-frozen shard mfib_shard   eco     ``make shard-eco``                   release1
+frozen shard mfib_shard   eco     ``make shard-eco``                   release2
 frozen top   mfib         eco8    ``make top-final``, ``make top-eco`` release1
-kit shard    mfib_shard   kit     ``make shard-kit-eco``               release1
+kit shard    mfib_shard   kit     ``make shard-kit-eco``               release2
 kit top      mfib         kit6    ``make top-kit-eco``                 release1
 ============ ============ ======= ==================================== ===========
 
-``make handoff-shard handoff-top handoff-shard-kit`` wrote the views of the
-frozen shard, the frozen top and the kit shard of run release1 in its clean
-clone at commit 7bcf47f, and ``make handoff-top-kit`` the kit top's at
-commit b2b171e: each manifest gives its commit with 0 files changed, and
-``sha256sum -c`` passes on each. ``make handoff`` last ran whole from a clean checkout of
-commit e4291ba on the builds of the RTL before D7 (runs shard_route2,
-top_eco4, shard_kit2 and top_kit4): every manifest gives that commit with no
-file changed in the work tree, and ``sha256sum -c`` passes on the kit top's.
-The views themselves were written from the same databases before (the kit
-top's at 66264e6's flow scripts), and the clean checkout found them current.
+``make handoff-shard`` and ``make handoff-shard-kit`` wrote the shard sets
+of run release2 in its clean clone at commits 39bd6c7 and e20844e, with the
+plain SDCs read back: each manifest gives its commit with 0 files changed,
+and ``sha256sum -c`` passes on each. The top sets of run release2 are not
+written yet. The tops in the table are run release1's, whose layouts
+release2 is building again.
 
 The RTL, the testbench and its vectors, the reference and Murphi models, the
 constraints of both modes, the flow scripts of both levels, the kit update's
@@ -56,15 +52,16 @@ Sign-off
 ============ ============================ ========================================
 Build        Verdict                      Run and figures
 ============ ============================ ========================================
-frozen shard SIGNOFF PASS, and with       release1, b78ba9d: +13.1 ps setup at
-             ``--release``                SS, +5.0 ps hold at FF, 0.25% and 0.34%
-                                          drop
+frozen shard SIGNOFF PASS                 release2, 3885aea: +13.1 ps setup at
+                                          SS, +5.0 ps hold at FF, 0.25% and 0.34%
+                                          drop, ``scan_en`` timed in shift mode
 frozen top   open only on the M4.W.3      release1, eco8 at e759b7b: +5.59 ps
              'tool:' row                  setup, +5.15 ps hold, no slew pin
                                           over, 36.4 ps port skew, 1.40% and
                                           1.20% drop, LVS and own checks pass
-kit shard    SIGNOFF PASS, and with       release1, b78ba9d: +17.9 ps setup,
-             ``--release``                +4.5 ps hold, no banned cell
+kit shard    SIGNOFF PASS                 release2, 3885aea: +17.9 ps setup,
+                                          +4.5 ps hold, no banned cell,
+                                          ``scan_en`` timed in shift mode
 kit top      open only on the M4.W.3      release1, kit6 at b2b171e: +5.34 ps
              'tool:' row                  setup, +5.03 ps hold, no slew pin
                                           over, 34.8 ps port skew,
