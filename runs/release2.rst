@@ -93,6 +93,15 @@ in the items above. Every port budget carries a ``-reference_pin`` (954 in
 fail, as they should, on a file that sources another, on a changed budget,
 on a name that matches nothing and on an unparsed slack table.
 
+Top
+---
+
+The top's flow ran beside the shards' sign-off and kit ECO on 11 threads.
+Its detailed route took 6,135 s for its six passes and left 2 markers, as in
+run release1, and the first resume part was clearing them when the run was
+stopped for the end of the session. No top database of release2 is
+finished yet, and make keeps every finished stage for the next start.
+
 Not run yet
 -----------
 

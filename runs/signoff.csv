@@ -35,13 +35,13 @@ mfib_shard,cell_area_um2,3009.75
 mfib_shard,core_area_um2,26572.9
 mfib_shard,die_area_um2,28037.2
 mfib_shard,excepted_endpoints,0
-mfib_shard,exceptions,2
+mfib_shard,exceptions,1
 mfib_shard,hold_slack_ns,0.004996
 mfib_shard,period_ns,0.9
 mfib_shard,power_mw,57.4173
 mfib_shard,setup_slack_ns,0.013105
 mfib_shard,synth_cells,16530
-mfib_shard,timed_endpoints,12248
+mfib_shard,timed_endpoints,14817
 mfib_shard,wire_length_um,194425
 mfib_shard_kit,bench_hot_shard_lookups_per_cycle,1
 mfib_shard_kit,bench_uniform_lookups_per_cycle,4
