@@ -52,15 +52,15 @@ Sign-off
 ============ ============================ ========================================
 Build        Verdict                      Run and figures
 ============ ============================ ========================================
-frozen shard SIGNOFF PASS                 release2, 3885aea: +13.1 ps setup at
-                                          SS, +5.0 ps hold at FF, 0.25% and 0.34%
+frozen shard SIGNOFF PASS, and with       release2, 3885aea: +13.1 ps setup at
+             ``--release`` (3846228)      SS, +5.0 ps hold at FF, 0.25% and 0.34%
                                           drop, ``scan_en`` timed in shift mode
 frozen top   open only on the M4.W.3      release1, eco8 at e759b7b: +5.59 ps
              'tool:' row                  setup, +5.15 ps hold, no slew pin
                                           over, 36.4 ps port skew, 1.40% and
                                           1.20% drop, LVS and own checks pass
-kit shard    SIGNOFF PASS                 release2, 3885aea: +17.9 ps setup,
-                                          +4.5 ps hold, no banned cell,
+kit shard    SIGNOFF PASS, and with       release2, 3885aea: +17.9 ps setup,
+             ``--release`` (e20844e)      +4.5 ps hold, no banned cell,
                                           ``scan_en`` timed in shift mode
 kit top      open only on the M4.W.3      release1, kit6 at b2b171e: +5.34 ps
              'tool:' row                  setup, +5.03 ps hold, no slew pin
@@ -97,8 +97,7 @@ in ``signoff/pending``.
 - No clean checkout has run ``make signoff`` through all four builds in
   one go (see Sign-off above).
 - The shift mode now times ``scan_en`` to every SE pin and clock-gate test
-  enable. Run release2 rebuilds the four builds with it. Its frozen shard
-  passes sign-off, and the kit shard, both tops and their hand-off sets
-  (with the plain SDCs) are still to come. Until then the figures above
-  for those three builds are release1's, whose shift mode held ``scan_en``
-  at 1.
+  enable. Run release2 rebuilds the four builds with it. Both its shards
+  pass sign-off, with the release bars too, and both tops and their
+  hand-off sets (with the plain SDCs) are still to come. Until then the figures above
+  for the tops are release1's, whose shift mode held ``scan_en`` at 1.

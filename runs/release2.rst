@@ -61,7 +61,9 @@ The kit update's ECO on the frozen shard also repeats release1's: 97 cells
 added, 5,077 resized and 2,817 moved, and +21.86 ps in the flow's final
 report. ``signoff run signoff/mfib_shard_kit.toml --record`` gives SIGNOFF
 PASS with 30 checks passing, again with 14,817 endpoints timed against
-12,248, and its other figures are release1's. The shift mode's worst hold
+12,248, and its other figures are release1's. ``make check-banned
+CHECK_BANNED_LEVEL=shard CHECK_SHARD_VARIANT=kit`` found 0 of the 51 banned
+cells in its netlist. The shift mode's worst hold
 is a ``scan_en`` path at SS and TT::
 
     PASS  hold/shift/SS    0.01897 ns (at least 0), scan_en to u_queue/g_entry[6].seed[12]$_DFF_P_/SE
@@ -101,6 +103,16 @@ Its detailed route took 6,135 s for its six passes and left 2 markers, as in
 run release1, and the first resume part was clearing them when the run was
 stopped for the end of the session. No top database of release2 is
 finished yet, and make keeps every finished stage for the next start.
+
+Release bars
+------------
+
+``signoff run --release`` gave SIGNOFF PASS on the kit shard (31 passed, at
+commit e20844e) and on the frozen shard (30 passed, at commit 3846228). The
+frozen shard's first try at e20844e failed only ``record``, on exceptions
+and timed endpoints: the committed record held release1's figures there,
+because the kit shard's ``--record`` had been copied over the frozen shard's
+rows. With the record mended it passed.
 
 Not run yet
 -----------

@@ -32,11 +32,12 @@ every scan flop's SE pin and every clock gate's test enable at 10 ns (run
 release2, see `runs/release2.rst`). Release2 rebuilds all four builds from
 a clean checkout. So far its frozen shard, which repeats release1's layout,
 passes sign-off with those paths timed (+26.5 ps hold at SS on a `scan_en`
-path, 2,569 more endpoints). The other three builds' figures below are
-still release1's, whose shift mode held `scan_en` at 1, so no sign-off has
-timed `scan_en` at the tops or in the kit shard yet. The hand-off SDCs are
+path, 2,569 more endpoints), and so does its kit shard (+19.0 ps), both
+with `--release` too. The tops' figures below are still
+release1's, whose shift mode held `scan_en` at 1, so no sign-off has timed
+`scan_en` at the tops yet. The hand-off SDCs are
 now plain files for each mode and corner, read back in a plain OpenSTA
-session; only the frozen shard's set is written so far.
+session; only the two shard sets are written so far.
 
 The drc row that keeps both tops open is the M4.W.3 markers that the
 command reports inside the shards, because it reads the SRAMs there as
@@ -63,7 +64,7 @@ passing on it at 5596f62 (`signoff run --only lock,design,bench,coverage,mutants
 | Hot-shard lookups per cycle | at least 0.99 | 1.000 (bench `hot_shard`, 7784f38); 1.000 on the present RTL, with a queue at eight entries (5596f62) | same RTL |
 | Coverage (lines, branches) | at least 90% | 100%, 100% (`make test`, 7784f38); the same at 5596f62 | same RTL |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 90% (release1, eco8's sign-off, e759b7b); before D7: 96.7%, 95% (top_eco4 sign-off, 0c3196f) | same RTL; 96.7%, 90% (release1, kit6 sign-off, b2b171e); before D7: 96.7%, 95% (top_kit4 sign-off) |
-| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS with `scan_en` timed in shift mode (release2, 3885aea); SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_route2, a280d30 | SIGNOFF PASS, and with `--release` (release1, b78ba9d); before D7: shard_kit2, 3956fc9 |
+| Shard sign-off | SIGNOFF PASS | SIGNOFF PASS with `scan_en` timed in shift mode (release2, 3885aea), and with `--release` (release2, 3846228); release1: the same before the change (b78ba9d); before D7: shard_route2, a280d30 | SIGNOFF PASS with `scan_en` timed in shift mode (release2, 3885aea), and with `--release` (release2, e20844e); release1: the same before the change (b78ba9d); before D7: shard_kit2, 3956fc9 |
 | Shard setup at SS, hold at FF | at least 0 | +13.1 ps, +5.0 ps (release1, 8947d04 scripts; the same in release2, whose shift mode's worst hold at SS is +26.5 ps on `scan_en`); before D7 +27.5 ps, +6.0 ps (shard_route2) | +17.9 ps, +4.5 ps (release1); before D7 +9.9 ps, +4.6 ps (shard_kit2) |
 | Shard clock-pin slew at TT | at most 60 ps | 52.4 ps (release1); before D7 32.8 ps (shard_route2) | 51.9 ps (release1); before D7 34.8 ps (shard_kit2) |
 | Shard static IR drop | at most 0.5% | 0.25% VDD, 0.34% VSS (release1); before D7 0.30% (shard_route2) | 0.26%, 0.37% (release1); before D7 0.31% (shard_kit2) |
