@@ -100,9 +100,52 @@ Top
 
 The top's flow ran beside the shards' sign-off and kit ECO on 11 threads.
 Its detailed route took 6,135 s for its six passes and left 2 markers, as in
-run release1, and the first resume part was clearing them when the run was
-stopped for the end of the session. No top database of release2 is
-finished yet, and make keeps every finished stage for the next start.
+run release1. The first resume part was stopped at the end of the first
+session. Started again, that part left 6 markers, all M2 spacing between
+clock nets of the port registers near (144, 307) um, and the second part
+left none after pass 8. The flow's final report of the routed top reads
+-23.90 ps of setup at SS (TNS -536.06 ps) and -71.39 ps of hold, release1's
+figures, before the ECO rounds that repair them.
+
+The flat timing check's shift sessions on this routed top (variant base,
+flow SPEF, the frozen shard's sign-off SPEF), with the top's shift SDC
+before commit 79db81a and after it:
+
+============================== ==================== =======================
+Shift mode, top level (flat)   before (held at 1)   after (free)
+============================== ==================== =======================
+setup to a scan flop's SE, SS  no path              +2,766.13 ps
+setup to a scan flop's SE, FF  no path              +4,853.42 ps
+hold to a scan flop's SE, SS   no path              +97.66 ps
+hold to a scan flop's SE, FF   no path              +53.50 ps
+setup to a clock gate's SE, SS no path              +2,707.05 ps
+setup to a clock gate's SE, FF no path              +4,835.87 ps
+hold to a clock gate's SE, SS  no path              +383.95 ps
+hold to a clock gate's SE, FF  no path              +211.44 ps
+============================== ==================== =======================
+
+Both sessions fail on hold paths elsewhere (-41.89 ps at SS, -73.84 ps at
+FF), which the ECO rounds repair, and the old SDC's sessions also fail on
+the four groups without a path. The sessions read 29,275 SE pins of scan flops and 296 clock
+gates across both levels. The worst setup path to a clock gate's test
+enable runs from the port through a chain of 38 buffers at the top, most
+of them from placement's repair and driving 35 to 65 loads on the way,
+and 4 in ``u_shard7``. It arrives 5.17 ns after the port at SS, which
+leaves 2.7 ns of the 10 ns shift cycle. The
+lines are in ``runs/release2/scan_enable_top_base.txt``.
+
+The first ECO round (started again with ``make -j3 signoff`` and the same
+counts) repeated release1's round: 872 cells added, 45 resized and 4
+moved, every net routed again from its guides with no marker, and -61.81
+ps of setup (TNS -1,027.68 ps) and -11.49 ps of hold in its flow report.
+The second round added 130 cells, resized 35 and moved 1, as in release1,
+and was stopped in the route of its 324 nets at the end of the second
+session. Make starts again at that round.
+
+A first retry of drc on this top (``signoff run signoff/mfib.toml -D
+top_variant=base --only drc``) ran 15 windows at once beside the ECO's
+route and slowed it, so it was stopped after 184 of its 620 windows; the
+top's sign-off runs drc again.
 
 Release bars
 ------------
@@ -118,5 +161,6 @@ Not run yet
 -----------
 
 At this commit the run had not reached the sign-off of either top, so
-their shift modes are not yet timed with ``scan_en`` free, and their
-hand-off sets are not written.
+their shift modes are not yet timed with ``scan_en`` free in sign-off, and
+their hand-off sets are not written. The frozen top still needs its ECO
+rounds eco2 to eco8, and the kit top all of its own (kit to kit6).

@@ -33,9 +33,13 @@ release2, see `runs/release2.rst`). Release2 rebuilds all four builds from
 a clean checkout. So far its frozen shard, which repeats release1's layout,
 passes sign-off with those paths timed (+26.5 ps hold at SS on a `scan_en`
 path, 2,569 more endpoints), and so does its kit shard (+19.0 ps), both
-with `--release` too. The tops' figures below are still
-release1's, whose shift mode held `scan_en` at 1, so no sign-off has timed
-`scan_en` at the tops yet. The hand-off SDCs are
+with `--release` too. Its top is routed again and is in its ECO rounds,
+which so far repeat release1's figures. On that routed top, before the
+ECO, the flat timing check's shift sessions find `scan_en` paths to the
+SE pins of scan flops and clock gates of both levels (+2.7 ns setup and
++53.5 ps hold at the worst, where the old SDC gave no path). The tops' figures
+below are still release1's, whose shift mode held `scan_en` at 1, so no
+sign-off has timed `scan_en` at the tops yet. The hand-off SDCs are
 now plain files for each mode and corner, read back in a plain OpenSTA
 session; only the two shard sets are written so far.
 
