@@ -138,14 +138,26 @@ The first ECO round (started again with ``make -j3 signoff`` and the same
 counts) repeated release1's round: 872 cells added, 45 resized and 4
 moved, every net routed again from its guides with no marker, and -61.81
 ps of setup (TNS -1,027.68 ps) and -11.49 ps of hold in its flow report.
-The second round added 130 cells, resized 35 and moved 1, as in release1,
-and was stopped in the route of its 324 nets at the end of the second
-session. Make starts again at that round.
+The second round added 130 cells, resized 35 and moved 1, as in release1.
+Its route of 324 nets, started again from the round's beginning, ended
+with 167 markers (shorts and cut spacing on M2 to V6, as in release1). The
+ECO route then removed the wires of the 86 nets named in them and routed
+again three times, 40 minutes each, and every retry wrote a drc report
+identical to the one before it. The round ended with -15.34 ps of setup
+(TNS -119.34 ps) and -9.19 ps of hold in its flow report.
+``eco_route.tcl`` now stops the rip-up when a retry leaves the report
+unchanged, and this run keeps the script of commit 3846228. The third
+round added 73 cells, resized 14 and moved 1, and was stopped in the route
+of its 167 nets at the end of the third session. Make starts again at that
+round.
 
 A first retry of drc on this top (``signoff run signoff/mfib.toml -D
 top_variant=base --only drc``) ran 15 windows at once beside the ECO's
-route and slowed it, so it was stopped after 184 of its 620 windows; the
-top's sign-off runs drc again.
+route and slowed it, so it was stopped with 199 of its 620 windows done.
+Those windows already hold 32 M4.W.3 markers, all in window 154 near
+(127, 318) um inside ``u_shard2``, so signoff 1.6d still reads the SRAMs inside the shards' GDS
+as empty cells, and both M4.W.3 rows stay in ``signoff/pending``. The top's
+sign-off runs drc again.
 
 Release bars
 ------------
@@ -163,4 +175,4 @@ Not run yet
 At this commit the run had not reached the sign-off of either top, so
 their shift modes are not yet timed with ``scan_en`` free in sign-off, and
 their hand-off sets are not written. The frozen top still needs its ECO
-rounds eco2 to eco8, and the kit top all of its own (kit to kit6).
+rounds eco3 to eco8, and the kit top all of its own (kit to kit6).

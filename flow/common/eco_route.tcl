@@ -48,7 +48,11 @@ route_part eco_finish.tcl -output_drc $drc_report -verbose 1
 # round in run release1 kept 167 (shorts and cut spacing on M2 to V6, most
 # with a new buffer's net) from its third pass to its 64th. The wires of
 # every net named in a marker are removed and the route runs again, up to
-# three times.
+# three times. The router gives the same wires from the same guides, so a
+# retry that leaves the report as it was ends the loop: in run release2 the
+# top's second round kept the same 167 markers through three retries of 40
+# minutes each.
+set previous ""
 for {set ripup 1} {$ripup <= 3} {incr ripup} {
     set report [open $drc_report]
     set text [read $report]
@@ -57,6 +61,11 @@ for {set ripup 1} {$ripup <= 3} {incr ripup} {
     if {!$markers} {
         break
     }
+    if {$text eq $previous} {
+        puts "ECO: $markers markers, the same as before rip-up [expr {$ripup - 1}], no further rip-up"
+        break
+    }
+    set previous $text
     set removed 0
     foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
         set net [$block findNet $name]

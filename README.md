@@ -150,7 +150,11 @@ view and are estimates.
   DRT-1231 and kept the repair's figures within 2 ps (runs top_kit3,
   top_kit4). The frozen top's later rounds now route the same way; in run
   release1 its second round met DRT-1231 once, and its retry, which removes
-  the wires of the flop's nets, went past it.
+  the wires of the flop's nets, went past it. The same round ends with 167
+  markers between new and kept wires; removing the wires of the nets named
+  in them and routing again gave the same report three times in run
+  release2, so the rip-up now stops once a retry changes nothing, and the
+  next round's route clears them (release1).
 - The present flow does not rebuild the layouts of the runs before
   release1 (top_route6, top_eco4, top_kit4 and earlier): the top's views,
   its global-route preparation and its ECO rounds have changed since. Run
