@@ -481,7 +481,8 @@ proc eco_slew_reroot {} {
                 -buffer_name $buffer_name -net_name ${buffer_name}_net
             # The new buffer drives the loads' net. A name pattern would also
             # match an earlier round's buffers of the same name.
-            set made [get_cells [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst] getName]]
+            set made_name [[[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst] getName]
+            set made [get_cells [string map {[ \\[ ] \\] * \\*} $made_name]]
             set loads [get_pins -of_objects $made -filter "direction==input"]
             lappend where [format "%s (%.1f, %.1f)" [get_full_name $made] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr added
