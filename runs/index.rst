@@ -82,6 +82,12 @@ release2         top       3846228  det. route n/a      n/a      n/a   n/a      
 release2         top       3846228  GDS        -23.90   -536     -71.4 n/a      0 / before the ECO rounds, flow report, as release1
 release2         top       3846228  ECO        -61.8    -1,028   -11.5 n/a      0 / round 1, every net again, flow report, as release1
 release2         top       3846228  ECO        -15.34   -119     -9.2  n/a      167 / round 2, 324 nets, three rip-ups kept the same markers, flow report
+release2         top       3846228  ECO        -4.73    -4.7     -10.5 n/a      0 / round 3, 167 nets, flow report
+release2         top       3846228  ECO        +4.25    0        -7.8  n/a      0 / round 4, 60 nets, flow report
+release2         top       eb37cb0  ECO        +4.05    0        -8.4  n/a      0 / round 5, 6 nets, flow report
+release2         top       eb37cb0  ECO        +5.47    0        -7.9  n/a      0 / round 6, 5 nets, flow report
+release2         top       5b2bcda  ECO        +5.63    0        -8.5  n/a      0 / round 7, reroot of one chain, no slew pin over, flow report
+release2         top       5b2bcda  ECO        +5.63    0        -8.5  n/a      0 / eco8, Vt stage, 4 cells to SLVT: frozen top, flow report
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
 Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`, :doc:`release2`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

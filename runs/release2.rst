@@ -146,10 +146,71 @@ again three times, 40 minutes each, and every retry wrote a drc report
 identical to the one before it. The round ended with -15.34 ps of setup
 (TNS -119.34 ps) and -9.19 ps of hold in its flow report.
 ``eco_route.tcl`` now stops the rip-up when a retry leaves the report
-unchanged, and this run keeps the script of commit 3846228. The third
-round added 73 cells, resized 14 and moved 1, and was stopped in the route
-of its 167 nets at the end of the third session. Make starts again at that
-round.
+unchanged; the clone took it by ``git pull`` (commit eb37cb0) before the
+fifth round, and no later round has needed a rip-up. The third round
+added 73 cells, resized 14 and moved 1, and the route of its 167 nets
+cleared every marker: -4.73 ps of setup at SS in its flow report. The
+later rounds each routed with no marker left (the seventh is told below):
+
+======= ================= ====== ===================== ========
+Round   Cells added,      Nets   Flow report setup at  Duration
+        resized, moved    routed SS (TNS)
+======= ================= ====== ===================== ========
+eco3    73, 14, 1         167    -4.73 ps (-4.73 ps)   66 min
+eco4    26, 4, 0          60     +4.25 ps (0)          73 min
+eco5    3, 0, 0           6      +4.05 ps (0)          75 min
+eco6    1, 1, 1           5      +5.47 ps (0)          82 min
+eco7    4, 0, 0           5      +5.63 ps (0)          88 min
+======= ================= ====== ===================== ========
+
+The fifth round was stopped in its route at the end of the third session
+and run again from its start in the fourth. After the sixth round one
+input pin was still over the slew limit at SS: ``wire34292/A`` at 537.33
+ps, the end of a chain of 11 buffers whose driver lies across a shard
+from it. The
+seventh round's reroot, which builds such a chain again round the shards,
+stopped at its first chain with STA-0566: the line that finds each new
+buffer through its loads' net had lost a bracket, so ``get_cells`` got the
+instance and the method name as two arguments. That line came in with
+commit a7c15f8, after run release1, whose rounds never reached it. It was
+mended at commit 5b2bcda, which the clone took by ``git pull``, and the
+round was run again from its start: it removed the 11 buffers and built 4
+along a 208 um path round the shards. Its flow report has no pin over
+the slew limit (the worst 16.0 ps under 320 ps at SS).
+
+The eighth round, the Vt stage alone with the 14 ps margin on the paths
+into the shards, swapped 4 cells to SLVT and gives the frozen top (eco8):
++5.63 ps of setup at SS in the flow's final report, no slew pin over, and
++4.72 ps of hold in the Vt stage's own timing.
+
+The flat timing check's sessions on the frozen top (flow SPEF of eco8, the
+frozen shard's sign-off SPEF; the top's sign-off has not run, so its
+extraction is not used), with the top's shift SDC before commit 79db81a
+and after it:
+
+============================== ==================== =======================
+Shift mode, top level (flat)   before (held at 1)   after (free)
+============================== ==================== =======================
+setup to a scan flop's SE, SS  no path              +2,798.76 ps
+setup to a scan flop's SE, FF  no path              +4,894.87 ps
+hold to a scan flop's SE, SS   no path              +95.20 ps
+hold to a scan flop's SE, FF   no path              +50.77 ps
+setup to a clock gate's SE, SS no path              +2,739.68 ps
+setup to a clock gate's SE, FF no path              +4,877.32 ps
+hold to a clock gate's SE, SS  no path              +384.72 ps
+hold to a clock gate's SE, FF  no path              +209.77 ps
+session verdict                FAIL                 PASS
+============================== ==================== =======================
+
+The shift sessions' worst hold elsewhere is +5.48 ps at SS and +4.72 ps at
+FF, so the ECO rounds needed no repair of their own on the ``scan_en``
+paths. The ``func`` session at SS reads -0.14 ps of setup on one path,
+from ``u_request_xbar/lane0_write[27]$_DFF_P_`` at the top to
+``u_shard7/u_queue/head_write[39]$_DFF_P_`` inside the shard, which the
+rounds judged through the shard's views with their margin; this is a miss
+of the flat check on the flow's extraction until the check runs again on
+sign-off's (in run release1 the check read +0.94 ps on its frozen top). The lines are in
+``runs/release2/scan_enable_top_eco8.txt``.
 
 A first retry of drc on this top (``signoff run signoff/mfib.toml -D
 top_variant=base --only drc``) ran 15 windows at once beside the ECO's
@@ -172,7 +233,8 @@ rows. With the record mended it passed.
 Not run yet
 -----------
 
-At this commit the run had not reached the sign-off of either top, so
-their shift modes are not yet timed with ``scan_en`` free in sign-off, and
-their hand-off sets are not written. The frozen top still needs its ECO
-rounds eco3 to eco8, and the kit top all of its own (kit to kit6).
+At this commit the frozen top (eco8) is built but its sign-off, its own
+checks and its hand-off set have not run, so no sign-off has yet timed
+``scan_en`` at the top. The kit top's views of the kit shard are written
+(``make top-kit-views``), and all of its rounds (kit to kit6), its
+sign-off, own checks and hand-off set are still to run.

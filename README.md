@@ -33,12 +33,17 @@ release2, see `runs/release2.rst`). Release2 rebuilds all four builds from
 a clean checkout. So far its frozen shard, which repeats release1's layout,
 passes sign-off with those paths timed (+26.5 ps hold at SS on a `scan_en`
 path, 2,569 more endpoints), and so does its kit shard (+19.0 ps), both
-with `--release` too. Its top is routed again and is in its ECO rounds,
-which so far repeat release1's figures. On that routed top, before the
-ECO, the flat timing check's shift sessions find `scan_en` paths to the
-SE pins of scan flops and clock gates of both levels (+2.7 ns setup and
-+53.5 ps hold at the worst, where the old SDC gave no path). The tops' figures
-below are still release1's, whose shift mode held `scan_en` at 1, so no
+with `--release` too. Its frozen top has been through all eight of its
+ECO rounds (eco8, commit 5b2bcda): no router marker,
+no pin over the slew limit, and +5.63 ps of setup at SS in the flow's
+final report. On it, as on the routed top before the ECO, the flat timing
+check's shift sessions find `scan_en` paths to the SE pins of scan flops
+and clock gates of both levels, where the old SDC gave no path; its
+`func` session at SS misses by 0.14 ps on one path into `u_shard7` on the
+flow's extraction, which the check judges again on sign-off's. The
+frozen top's sign-off, the kit top's rounds and the two top hand-off sets
+have not run yet in release2. The tops' figures below are still
+release1's, whose shift mode held `scan_en` at 1, so no
 sign-off has timed `scan_en` at the tops yet. The hand-off SDCs are
 now plain files for each mode and corner, read back in a plain OpenSTA
 session; only the two shard sets are written so far.
@@ -154,7 +159,7 @@ view and are estimates.
   markers between new and kept wires; removing the wires of the nets named
   in them and routing again gave the same report three times in run
   release2, so the rip-up now stops once a retry changes nothing, and the
-  next round's route clears them (release1).
+  next round's route clears them (release1, and release2's third round).
 - The present flow does not rebuild the layouts of the runs before
   release1 (top_route6, top_eco4, top_kit4 and earlier): the top's views,
   its global-route preparation and its ECO rounds have changed since. Run
