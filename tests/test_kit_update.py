@@ -161,9 +161,10 @@ def test_output_folder_of_another_kind_is_kept(tmp_path):
     assert (out / "notes.txt").exists()
 
 
-@pytest.mark.skipif(not os.environ.get("FLOW_HOME"), reason="FLOW_HOME is not set: no installed platform")
 def test_installed_platform(tmp_path):
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    # The flow's own default where FLOW_HOME is unset, as in flow/kit.mk;
+    # no installed platform there fails the test
+    platform = os.path.join(os.environ.get("FLOW_HOME") or "/opt/orfs/flow", "platforms", "asap7")
     out = tmp_path / "kit_update"
     result = run(platform, out, "--layer-rc", os.path.join(ROOT, "flow", "mfib", "layer_rc.tcl"))
     assert result.returncode == 0, result.stdout + result.stderr
