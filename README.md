@@ -197,8 +197,11 @@ view and are estimates.
 
 ## Using the repository
 
-The test command is `make test`, which CI runs through `.ci/run` (18 min on
-14 cores at 7d69edb; 33 min on 4 cores beside run release2's build at 718f9f9): the model's and the own checks' unit tests,
+The test command is `make test`, which CI runs through `.ci/run` (22 min on
+8 cores of a new machine at 05c3ba4, from a clean clone with an empty HOME and
+no FLOW_HOME; 18 min on 14 cores at 7d69edb). `.ci/run` installs Debian's
+packages that the checks use and pytest from PyPI, in a virtual environment of
+the `python3` on PATH. The test command runs the model's and the own checks' unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the shard, the shard through placement, the top
 through synthesis, `signoff run --early` at both levels, and the floorplan
