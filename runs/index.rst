@@ -88,6 +88,11 @@ release2         top       eb37cb0  ECO        +4.05    0        -8.4  n/a      
 release2         top       eb37cb0  ECO        +5.47    0        -7.9  n/a      0 / round 6, 5 nets, flow report
 release2         top       5b2bcda  ECO        +5.63    0        -8.5  n/a      0 / round 7, reroot of one chain, no slew pin over, flow report
 release2         top       5b2bcda  ECO        +5.63    0        -8.5  n/a      0 / eco8, Vt stage, 4 cells to SLVT: frozen top, flow report
+release3         shard     f922048  ECO        +13.10   0        n/a   n/a      0 / frozen shard, flow report, as release2
+release3         shard     f922048  sign-off   +13.1    0        +5.0  n/a      0 / 3,010, frozen shard, SIGNOFF PASS, as release2
+release3         shard     f922048  kit ECO    +21.86   0        n/a   n/a      0 / kit shard, flow report, as release2
+release3         shard     f922048  sign-off   +17.9    0        +4.5  n/a      0 / 3,089, kit shard, SIGNOFF PASS, as release2
+release3         top       f922048  det. route n/a      n/a      n/a   n/a      2 / six passes in 5,136 s, as release2
 ================ ========= ======== ========== ======== ======== ===== ======== =========================================
 
-Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`, :doc:`release2`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.
+Records: :doc:`shard_place1`, :doc:`shard_route1`, :doc:`shard_place2`, :doc:`shard_route2`, :doc:`shard_kit1` (with shard_kit2), :doc:`top_place1`, :doc:`top_place2`, :doc:`top_grt1`, :doc:`top_place3` (with top_cts2), :doc:`top_cts3`, :doc:`top_place4` (with top_cts4 and top_route1), :doc:`top_route2` (with top_cts5), :doc:`top_route3`, :doc:`top_ir1`, :doc:`top_route4` (with top_place5), :doc:`top_route5` (with top_place6), :doc:`top_route6` (with top_place7, top_place8 and top_cts6), :doc:`top_eco1` (with top_eco2 to top_eco4), :doc:`top_kit1`, :doc:`top_kit2` (with top_kit3 and top_kit4), :doc:`release1`, :doc:`release2`, :doc:`release3`. Hold in the clock-tree and global-route rows is the flow's worst over both corners, on its estimated parasitics.

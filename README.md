@@ -42,11 +42,14 @@ and clock gates of both levels, where the old SDC gave no path; its
 `func` session at SS misses by 0.14 ps on one path into `u_shard7` on the
 flow's extraction, which the check judges again on sign-off's. The
 frozen top's sign-off, the kit top's rounds and the two top hand-off sets
-have not run yet in release2. The tops' figures below are still
-release1's, whose shift mode held `scan_en` at 1, so no
-sign-off has timed `scan_en` at the tops yet. The hand-off SDCs are
-now plain files for each mode and corner, read back in a plain OpenSTA
-session; only the two shard sets are written so far.
+did not run in release2, whose build folder is gone. Run release3 (see
+`runs/release3.rst`) builds all four again from a clean checkout with the
+same scripts: its two shards repeat release2's sign-off figures (SIGNOFF
+PASS, commit f922048), and its top is in detailed routing. The tops'
+figures below are still release1's, whose shift mode held `scan_en` at 1,
+so no sign-off has timed `scan_en` at the tops yet. The hand-off SDCs are
+plain files for each mode and corner, read back in a plain OpenSTA
+session; only the two shard sets are written so far (release3, f922048).
 
 The drc row that keeps both tops open is the M4.W.3 markers that the
 command reports inside the shards, because it reads the SRAMs there as
